@@ -36,14 +36,14 @@ synth: $(LIBS)
 floorplan: synth
 	$(STAMP) floorplan --inputs $(BUILD)/1_synth.v $(SDC_FUNC) flow/floorplan.tcl flow/views.tcl flow/scan.tcl \
 	  --vars PLATFORM THREADS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_STEP DIE_OFFSET FROZEN_DIE \
-	    CHANNEL_WIDTH COLUMN_WIDTH MACRO_HALO TAP_DISTANCE TAP_REACH RESERVED_OFFSET RESERVED_PITCH \
+	    CHANNEL_WIDTH COLUMN_WIDTH MACRO_HALO TAP_DISTANCE TAP_REACH META_PIN_TRACKS RESERVED_OFFSET RESERVED_PITCH \
 	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	  --outputs $(BUILD)/2_1_floorplan.odb -- \
 	  $(OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl
 
 pdn: floorplan
 	$(STAMP) pdn --inputs $(BUILD)/2_1_floorplan.odb flow/pdn.tcl \
-	  --vars THREADS RESERVED_OFFSET RESERVED_PITCH --outputs $(BUILD)/2_2_pdn.odb -- \
+	  --vars THREADS RESERVED_OFFSET RESERVED_PITCH MACRO_STACK_STEP --outputs $(BUILD)/2_2_pdn.odb -- \
 	  $(OPENROAD) -log $(LOGS)/2_2_pdn.log flow/pdn.tcl
 
 global_place: pdn

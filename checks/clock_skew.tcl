@@ -14,6 +14,7 @@ set report_file $build/reports/clock_skew_$mode.txt
 if {[info exists ::env(SKEW_REPORT)]} {
   set report_file $::env(SKEW_REPORT)
 }
+file delete $report_file
 
 source flow/corners.tcl
 read_db $database
@@ -56,8 +57,13 @@ proc pin_name {iterm} {
 set sinks {}
 set tree_pins {}
 foreach port $::env(CLOCK_PORTS) {
-  set nets [list [list [[$block findBTerm $port] getNet] 0]]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "SKEW-FAIL no clock port $port in $database"
+  }
+  set nets [list [list [$bterm getNet] 0]]
   set seen {}
+  dict set sinks $port {}
   dict set tree_pins $port {}
   while {[llength $nets] > 0} {
     lassign [lindex $nets 0] net gated
@@ -84,6 +90,31 @@ foreach port $::env(CLOCK_PORTS) {
         }
       }
     }
+  }
+}
+
+# Parasitics of the tree
+# STA times a net that the SPEF does not cover as bare pins and says nothing,
+# so a tree driver left out of the SPEF is a failure.
+set tree_drivers [dict create {*}[concat {*}[lmap port $::env(CLOCK_PORTS) {list $port 1}]]]
+foreach port $::env(CLOCK_PORTS) {
+  foreach pin [dict get $tree_pins $port] {
+    if {[get_property $pin direction] eq "output"} {
+      dict set tree_drivers [get_full_name $pin] 1
+    }
+  }
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  error "SKEW-FAIL cannot read report_parasitic_annotation: [string range $annotation 0 200]"
+}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[dict exists $tree_drivers $name]} {
+    lappend unannotated $name
   }
 }
 
@@ -119,10 +150,24 @@ proc arrivals {pin clock} {
 # ---------------------------------------------------------------------------
 
 set failures {}
+foreach name $unannotated {
+  lappend failures "clock tree driver $name has no parasitics in $spef"
+}
+foreach port $::env(CLOCK_PORTS) {
+  if {[llength [dict get $sinks $port]] == 0} {
+    lappend failures "$port: no register or macro clock pin found on its tree"
+  }
+}
+
 set lines {}
 lappend lines [format "%-8s %-8s %7s %7s %7s %9s %9s %7s %6s" \
   Clock Corner Sinks Gated Macros "Min (ps)" "Max (ps)" "Skew" Limit]
-set bank_lines {}
+
+# The walk loop passes through all eight list banks in one cycle.
+set bank_pattern u_walker.u_list_bank*.u_macro/clk
+set bank_count   8
+set banks {}
+
 foreach port $::env(CLOCK_PORTS) {
   set clock ""
   foreach candidate [all_clocks] {
@@ -132,18 +177,21 @@ foreach port $::env(CLOCK_PORTS) {
       }
     }
   }
+  if {$clock eq ""} {
+    lappend failures "$port: no clock defined on the port in [file tail $sdc]"
+    continue
+  }
   set gated_count 0
   set macro_count 0
   set by_corner {}
-  set banks {}
   foreach sink [dict get $sinks $port] {
     lassign $sink pin gated macro
     incr gated_count $gated
     incr macro_count $macro
     dict for {corner arrival} [arrivals $pin $clock] {
       dict lappend by_corner $corner $arrival
-      if {$macro && [string match *list_bank* [get_full_name $pin]]} {
-        dict lappend banks $corner $arrival
+      if {$macro && [string match $bank_pattern [get_full_name $pin]]} {
+        dict lappend banks $corner [list $clock $arrival]
       }
     }
   }
@@ -165,15 +213,29 @@ foreach port $::env(CLOCK_PORTS) {
     if {$skew > $::env(SKEW_LIMIT)} {
       lappend failures "$clock $corner: skew [format %.1f $skew] ps over $::env(SKEW_LIMIT) ps"
     }
-    if {[dict exists $banks $corner]} {
-      set bank_values [dict get $banks $corner]
-      set spread [expr {[tcl::mathfunc::max {*}$bank_values] - [tcl::mathfunc::min {*}$bank_values]}]
-      lappend bank_lines [format "%-8s %-8s %7d %9.1f %9.1f %7.1f %6s" $clock $corner [llength $bank_values] \
-        [tcl::mathfunc::min {*}$bank_values] [tcl::mathfunc::max {*}$bank_values] $spread $::env(BANK_SPREAD_LIMIT)]
-      if {$spread > $::env(BANK_SPREAD_LIMIT)} {
-        lappend failures "$clock $corner: list bank spread [format %.1f $spread] ps over $::env(BANK_SPREAD_LIMIT) ps"
-      }
-    }
+  }
+}
+
+# List bank spread
+set bank_lines {}
+foreach corner {slow fast typical} {
+  set entries [expr {[dict exists $banks $corner] ? [dict get $banks $corner] : {}}]
+  if {[llength $entries] != $bank_count} {
+    lappend failures "$corner: [llength $entries] of the $bank_count list bank clock pins ($bank_pattern) have a clock arrival"
+    continue
+  }
+  set clocks [lsort -unique [lmap entry $entries {lindex $entry 0}]]
+  if {[llength $clocks] != 1} {
+    lappend failures "$corner: the list bank clock pins are on more than one clock ($clocks)"
+  }
+  set values [lmap entry $entries {lindex $entry 1}]
+  set low    [tcl::mathfunc::min {*}$values]
+  set high   [tcl::mathfunc::max {*}$values]
+  set spread [expr {$high - $low}]
+  lappend bank_lines [format "%-8s %-8s %7d %9.1f %9.1f %7.1f %6s" \
+    [join $clocks ,] $corner [llength $values] $low $high $spread $::env(BANK_SPREAD_LIMIT)]
+  if {$spread > $::env(BANK_SPREAD_LIMIT)} {
+    lappend failures "$corner: list bank spread [format %.1f $spread] ps over $::env(BANK_SPREAD_LIMIT) ps"
   }
 }
 
@@ -181,14 +243,27 @@ foreach port $::env(CLOCK_PORTS) {
 # Clock slew
 # ---------------------------------------------------------------------------
 
-# The limit at every tree pin is the Liberty default_max_transition of the
-# pin's library (the kit puts the same value on each cell's pins), tightened
-# by a clock-path limit of the SDC if it sets one. Register clock pins are also
-# held to sign-off's typical-corner limit.
+# Every tree pin is held to the Liberty default_max_transition of its
+# library, tightened by any set_max_transition of the SDC that reaches clock
+# paths. Clock pins of registers, macros and clock gates are also held to
+# CLOCK_PIN_SLEW.
 set sdc_limit ""
 set stream [open $sdc]
 foreach line [split [read $stream] "\n"] {
-  if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s.*-clock_path} $line -> value]} {
+  if {![regexp {^\s*set_max_transition\s} $line] || [string match *-data_path* $line]} {
+    continue
+  }
+  set value ""
+  foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
+    if {[string is double -strict $word]} {
+      set value $word
+      break
+    }
+  }
+  if {$value eq ""} {
+    error "SKEW-FAIL cannot read the limit of: $line"
+  }
+  if {$sdc_limit eq "" || $value < $sdc_limit} {
     set sdc_limit $value
   }
 }
@@ -206,30 +281,40 @@ proc library_limit {pin} {
     }
     set header [read $stream 20000]
     close $stream
-    regexp {time_unit\s*:\s*"?1(\w+)"?} $header -> unit
-    regexp {default_max_transition\s*:\s*([0-9.]+)} $header -> value
+    if {![regexp {time_unit\s*:\s*"?1(ps|ns)"?} $header -> unit]
+        || ![regexp {default_max_transition\s*:\s*([0-9.]+)} $header -> value]} {
+      error "SKEW-FAIL no time unit or default_max_transition in the header of $file"
+    }
     set scale [dict get {ps 1.0 ns 1000.0} $unit]
     dict set library_limits $file [expr {$value * $scale}]
   }
   return [dict get $library_limits $file]
 }
 
+set clock_pins {}
+foreach port $::env(CLOCK_PORTS) {
+  foreach sink [dict get $sinks $port] {
+    dict set clock_pins [get_full_name [lindex $sink 0]] [expr {[lindex $sink 2] ? "macro" : "register"}]
+  }
+  foreach pin [dict get $tree_pins $port] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] && [get_property $pin lib_pin_name] eq "CLK"} {
+      dict set clock_pins [get_full_name $pin] gate
+    }
+  }
+}
+
 set slew_lines {}
-set slew_failures 0
 foreach corner {slow fast typical} {
   set scene [sta::find_scene $corner]
   set worst_ratio 0.0
-  set worst_text ""
+  set worst_text  ""
+  set worst_kind  {}
   set pin_count 0
   foreach port $::env(CLOCK_PORTS) {
-    set register_pins {}
-    foreach sink [dict get $sinks $port] {
-      if {![lindex $sink 2]} {
-        dict set register_pins [get_full_name [lindex $sink 0]] 1
-      }
-    }
     foreach pin [dict get $tree_pins $port] {
       incr pin_count
+      set name   [get_full_name $pin]
       set vertex [lindex [$pin vertices] end]
       set slew 0.0
       foreach transition {rise fall} {
@@ -241,22 +326,33 @@ foreach corner {slow fast typical} {
         set limit  $sdc_limit
         set source "SDC"
       }
-      if {$corner eq "typical" && [dict exists $register_pins [get_full_name $pin]] && $::env(CLOCK_PIN_SLEW) < $limit} {
-        set limit  $::env(CLOCK_PIN_SLEW)
-        set source "sign-off clock pin"
+      if {[dict exists $clock_pins $name]} {
+        set kind [dict get $clock_pins $name]
+        if {![dict exists $worst_kind $kind] || $slew > [lindex [dict get $worst_kind $kind] 1]} {
+          dict set worst_kind $kind [list $name $slew]
+        }
+        if {$::env(CLOCK_PIN_SLEW) < $limit} {
+          set limit  $::env(CLOCK_PIN_SLEW)
+          set source "clock pin"
+        }
       }
       if {$slew / $limit > $worst_ratio} {
         set worst_ratio [expr {$slew / $limit}]
-        set worst_text [format "%-60s %7.1f %7.1f  %s" [get_full_name $pin] $slew $limit $source]
+        set worst_text [format "%-60s %7.1f %7.1f  %s" $name $slew $limit $source]
       }
       if {$slew > $limit} {
-        incr slew_failures
-        lappend failures "$corner: slew [format %.1f $slew] ps at [get_full_name $pin] over the $source limit of $limit ps"
+        lappend failures "$corner: slew [format %.1f $slew] ps at $name over the $source limit of $limit ps"
       }
     }
   }
   lappend slew_lines "$corner: $pin_count tree pins, worst against its limit:"
   lappend slew_lines "  $worst_text"
+  foreach kind {register macro gate} {
+    if {[dict exists $worst_kind $kind]} {
+      lassign [dict get $worst_kind $kind] name slew
+      lappend slew_lines [format "  %-60s %7.1f %7.1f  worst %s clock pin" $name $slew $::env(CLOCK_PIN_SLEW) $kind]
+    }
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -278,8 +374,8 @@ puts $stream [format "%-8s %-8s %7s %9s %9s %7s %6s" Clock Corner Banks "Min (ps
 puts $stream [join $bank_lines "\n"]
 puts $stream ""
 set sdc_text [expr {$sdc_limit eq "" ? "none" : "$sdc_limit ps"}]
-puts $stream "Slew limits: Liberty default_max_transition at every pin of the tree, SDC clock-path limit $sdc_text,"
-puts $stream "and $::env(CLOCK_PIN_SLEW) ps at register clock pins at the typical corner (sign-off's clock pin limit)."
+puts $stream "Slew limits: Liberty default_max_transition at every pin of the tree, SDC limit $sdc_text,"
+puts $stream "and $::env(CLOCK_PIN_SLEW) ps at the clock pins of registers, macros and clock gates."
 puts $stream [format "  %-60s %7s %7s  %s" Pin "Slew" Limit Source]
 puts $stream [join $slew_lines "\n"]
 puts $stream ""

@@ -10,6 +10,7 @@ set report_file $::env(BUILD)/reports/rules_report.txt
 if {[info exists ::env(RULES_REPORT)]} {
   set report_file $::env(RULES_REPORT)
 }
+file delete $report_file
 
 read_db $database
 set block [ord::get_db_block]
@@ -171,7 +172,11 @@ foreach net $trunk_nets {
                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
   }
   incr trunk_count
-  foreach shape [net_shapes $net] {
+  set shapes [net_shapes $net]
+  if {[llength $shapes] == 0} {
+    lappend exceptions [list trunk "[$net getName] is not routed"]
+  }
+  foreach shape $shapes {
     lassign $shape layer x1 y1 x2 y2
     if {$layer in $trunk_layers} {
       continue
@@ -188,6 +193,10 @@ foreach net $trunk_nets {
       lappend exceptions [list trunk "[$net getName] [rect_text $shape]"]
     }
   }
+}
+
+if {$trunk_count == 0} {
+  error "RULES-FAIL no clock trunk net found from $::env(CLOCK_PORTS)"
 }
 
 # ---------------------------------------------------------------------------
@@ -246,6 +255,10 @@ dict for {row_y cells} $rows {
       }
     }
   }
+}
+
+if {$padded_count == 0} {
+  error "RULES-FAIL no cell with five or more signal pins or clock gate found"
 }
 
 # ---------------------------------------------------------------------------
@@ -332,6 +345,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {$checked_shapes == 0} {
+  error "RULES-FAIL no shape on $::env(RESERVED_LAYERS) to check"
+}
+
 # ---------------------------------------------------------------------------
 # Report
 # ---------------------------------------------------------------------------
@@ -353,7 +370,7 @@ puts $stream [format "%-44s %8d %10d" "No shape on reserved tracks (shapes)" $ch
 puts $stream ""
 puts $stream "Clock nets: $trunk_count trunk, $leaf_count leaf."
 puts $stream "Pin access: a trunk shape below $::env(MIN_TRUNK_LAYER) lying wholly within $::env(PIN_ACCESS_REACH) um of a pin of its net."
-puts $stream "Reserved tracks: $::env(RESERVED_LAYERS) at $::env(RESERVED_OFFSET) + $::env(RESERVED_PITCH) m um from the die's lower-left corner."
+puts $stream "Reserved tracks: $::env(RESERVED_LAYERS) at $::env(RESERVED_OFFSET) um plus multiples of $::env(RESERVED_PITCH) um from the die's lower-left corner."
 foreach {rule title} {trunk "Clock trunk exceptions" padding "Padding exceptions" track "Reserved track exceptions"} {
   puts $stream ""
   puts $stream "$title: [dict get $counts $rule]"

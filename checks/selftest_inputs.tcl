@@ -40,21 +40,33 @@ if {$::env(SELFTEST_CASE) eq "rules"} {
     [expr {[$die xMin] + 12 * $dbu}] [expr {$center + $half}] STRIPE
 
   # Padding: a clock gate moved against the cell on its left
+  set rows {}
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    set name [[$inst getMaster] getName]
+    if {![string match FILLER* $name] && ![string match DECAP* $name] && ![[$inst getMaster] isBlock]} {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+  }
+  set gate ""
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set nearest ""
+    foreach other [dict get $rows [$box yMin]] {
+      set edge [[$other getBBox] xMax]
+      if {$other ne $inst && $edge <= [$box xMin] && ($nearest eq "" || $edge > $nearest)} {
+        set nearest $edge
+      }
+    }
+    if {$nearest ne ""} {
       set gate $inst
       break
     }
   }
-  set box [$gate getBBox]
-  set nearest 0
-  foreach inst [$block getInsts] {
-    set name  [[$inst getMaster] getName]
-    set other [$inst getBBox]
-    if {$inst ne $gate && [$other yMin] == [$box yMin] && [$other xMax] <= [$box xMin]
-        && [$other xMax] > $nearest && ![string match FILLER* $name] && ![string match DECAP* $name]} {
-      set nearest [$other xMax]
-    }
+  if {$gate eq ""} {
+    error "SELFTEST no clock gate with a cell on its left"
   }
   lassign [$gate getLocation] x y
   $gate setLocation [expr {$x - ([$box xMin] - $nearest)}] $y

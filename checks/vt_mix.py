@@ -3,6 +3,7 @@
 # vt_mix.py : SLVT share of the standard cells
 # ---------------------------------------------------------------------------
 
+import pathlib
 import re
 import sys
 from collections import Counter
@@ -11,19 +12,46 @@ PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 FLAVOR = re.compile(r"_ASAP7_75t_(L|SL|R|SRAM)$")
 
 
-def main():
-    def_file, limit_pct, report_file = sys.argv[1], float(sys.argv[2]), sys.argv[3]
-
-    masters = Counter()
-    in_components = False
+def read_components(def_file):
+    """Instance count of each master in the COMPONENTS section"""
+    masters  = Counter()
+    declared = None
+    finished = False
     with open(def_file) as stream:
         for line in stream:
-            if line.startswith("COMPONENTS"):
-                in_components = True
-            elif line.startswith("END COMPONENTS"):
+            words = line.split()
+            if declared is None:
+                if words[:1] == ["COMPONENTS"]:
+                    declared = int(words[1])
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                finished = True
                 break
-            elif in_components and line.lstrip().startswith("- "):
-                masters[line.split()[2]] += 1
+            if words[:1] == ["-"]:
+                if len(words) < 3:
+                    raise ValueError(f"unreadable component line: {line.strip()}")
+                masters[words[2]] += 1
+    if declared is None or not finished:
+        raise ValueError(f"no complete COMPONENTS section in {def_file}")
+    if sum(masters.values()) != declared:
+        raise ValueError(f"COMPONENTS declares {declared} instances, {sum(masters.values())} were read")
+    return masters
+
+
+def main():
+    def_file, limit_pct, report_file = sys.argv[1], float(sys.argv[2]), sys.argv[3]
+    pathlib.Path(report_file).unlink(missing_ok=True)
+
+    try:
+        masters = read_components(def_file)
+    except (OSError, ValueError) as error:
+        print(f"VT-FAIL {error}")
+        return 1
+
+    unknown = sorted(master for master in masters if "_ASAP7_75t_" in master and not FLAVOR.search(master))
+    if unknown:
+        print(f"VT-FAIL masters of no known flavor: {', '.join(unknown[:5])}")
+        return 1
 
     flavors = Counter()
     for master, count in masters.items():

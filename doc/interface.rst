@@ -233,7 +233,7 @@ drives 5 fF.
      - chain
      - north
      - 40%
-     - scan chain outputs (0 in the RTL, stitched by the flow)
+     - scan chain outputs, defined only in ``shift`` (0 in the RTL, stitched by the flow)
 
 3 Descriptor and copy transfers
 -------------------------------

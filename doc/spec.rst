@@ -378,6 +378,10 @@ gap for a CPU copy needs one free output slot. If a node is committed at the
 same edge while only one slot is free, that node parks, so that the CPU queue
 keeps its strict priority.
 
+Note that the strict priority gives an APB list-bank or next-hop access no
+bound on its wait. A sustained stream of lookup misses keeps the CPU queue
+occupied, and the APB access then waits until the stream ends.
+
 6.4 Switch register and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -618,6 +622,10 @@ placement order and shifted at 100 MHz. The ``apb_clk`` flops are in chains of
 their own, so no chain mixes the clocks and no lockup latch is needed. The
 ``clk`` flops must number at most 11,400. In the RTL ``scan_out`` is tied to 0
 and the flow stitches the chains.
+
+In the stitched netlist ``scan_out`` is defined only in ``shift``. In ``func``
+most chains end on flops without reset, so after reset 16 of the 20 outputs
+are unknown until those flops are loaded.
 
 The cells are LVT. SLVT cells are at most 25% of the standard cells by count,
 with fill, tap and decap cells excepted.

@@ -3,12 +3,18 @@
 # ---------------------------------------------------------------------------
 
 # Clock tree
-CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_L
+CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_CLUSTER_SIZE     = 20
 CTS_CLUSTER_DIAMETER = 40
 CTS_MACRO_REACH      = 30
 CTS_MACRO_BUFFER     = BUFx8_ASAP7_75t_L
+CTS_MACRO_UPSIZE     = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CTS_SMALL_GATE       = ICGx4_ASAP7_75t_L
+CTS_SMALL_GATE_SINKS = 16
+CTS_DELAY_BUFFER     = BUFx4_ASAP7_75t_L
+CTS_DELAY_ROUNDS     = 6
+CTS_DELAY_STEP       = 15
 SETUP_MARGIN         = 0
 HOLD_MARGIN          = 15
 HOLD_BUFFER_PERCENT  = 40
@@ -17,12 +23,16 @@ DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
 # Routing
 MIN_TRUNK_LAYER      = M6
 MAX_TRUNK_LAYER      = M7
-ROUTING_ADJUSTMENT   = 0.25
-DETAILED_ROUTE_ITERATIONS = 64
+ROUTING_ADJUSTMENTS  = M2 0.3 M3 0.25 M4 0.25 M5 0.2 M6 0.05 M7 0.05
+CONGESTION_ITERATIONS = 30
+ROUTE_THREADS        = 12
+DETAILED_ROUTE_ITERATIONS = 24
 
 # Finishing
 FILL_CELLS           = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                       DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+                       DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L \
+                       FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL \
+                       DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
 
 # Layout checks
 CLOCK_PORTS          = clk apb_clk
@@ -38,8 +48,9 @@ ECO_EDITS            =
 SDC_SHIFT ?= constraints/mre_shift.sdc
 
 BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_REACH CTS_MACRO_BUFFER \
+  CTS_MACRO_UPSIZE CTS_SMALL_GATE CTS_SMALL_GATE_SINKS CTS_DELAY_BUFFER CTS_DELAY_ROUNDS CTS_DELAY_STEP \
   SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
-  ROUTING_ADJUSTMENT DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
+  ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
   CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_EDITS
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
@@ -52,6 +63,7 @@ export SDC_SHIFT $(BACKEND_SETTINGS)
 cts: place
 	$(STAMP) cts --inputs $(BUILD)/3_2_place.odb $(SDC_FUNC) flow/cts.tcl flow/corners.tcl flow/padding.tcl flow/hold.tcl \
 	  --vars PLATFORM THREADS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_REACH CTS_MACRO_BUFFER \
+	    CTS_MACRO_UPSIZE CTS_SMALL_GATE CTS_SMALL_GATE_SINKS CTS_DELAY_BUFFER CTS_DELAY_ROUNDS CTS_DELAY_STEP \
 	    SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS \
 	  --outputs $(BUILD)/4_cts.odb -- \
 	  $(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
@@ -59,7 +71,7 @@ cts: place
 route: cts
 	$(STAMP) route --inputs $(BUILD)/4_cts.odb $(SDC_FUNC) flow/route.tcl flow/corners.tcl flow/padding.tcl flow/hold.tcl \
 	  --vars PLATFORM THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
-	    ROUTING_ADJUSTMENT DETAILED_ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS \
+	    ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS \
 	  --outputs $(BUILD)/5_route.odb -- \
 	  $(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
 
@@ -115,7 +127,7 @@ checks-selftest: finish
 	  echo "checks-selftest: rules_report passed a broken layout"; status=1; \
 	fi; \
 	for rule in "Clock trunk exceptions" "Padding exceptions" "Reserved track exceptions"; do \
-	  if grep -q "^$$rule: 0$$" $(BUILD)/selftest/rules_report.txt; then \
+	  if ! grep -Eq "^$$rule: [1-9][0-9]*$$" $(BUILD)/selftest/rules_report.txt; then \
 	    echo "checks-selftest: rules_report missed the broken rule ($$rule)"; status=1; \
 	  fi; \
 	done; \
@@ -123,9 +135,14 @@ checks-selftest: finish
 	    SKEW_REPORT=$(BUILD)/selftest/clock_skew.txt \
 	    $(OPENROAD) -log $(LOGS)/selftest_clock_skew.log checks/clock_skew.tcl; then \
 	  echo "checks-selftest: clock_skew passed a broken layout"; status=1; \
+	elif ! grep -q "skew .* over" $(BUILD)/selftest/clock_skew.txt; then \
+	  echo "checks-selftest: clock_skew failed without finding the broken skew"; status=1; \
 	fi; \
-	if python3 checks/vt_mix.py $(BUILD)/selftest/vt_broken.def $(SLVT_LIMIT) $(BUILD)/selftest/vt_mix.txt; then \
+	if python3 checks/vt_mix.py $(BUILD)/selftest/vt_broken.def $(SLVT_LIMIT) $(BUILD)/selftest/vt_mix.txt \
+	    > $(BUILD)/selftest/vt_mix.log 2>&1; then \
 	  echo "checks-selftest: vt_mix passed a broken layout"; status=1; \
+	elif ! grep -q "VT-FAIL SLVT share" $(BUILD)/selftest/vt_mix.log $(BUILD)/selftest/vt_mix.txt; then \
+	  echo "checks-selftest: vt_mix failed without finding the SLVT share"; status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "checks-selftest: every check rejected its broken input"; fi; \
 	exit $$status

@@ -8,9 +8,6 @@ source flow/corners.tcl
 read_db $build/3_2_place.odb
 set_dont_use $::env(DONT_USE_CELLS)
 read_sdc $::env(SDC_FUNC)
-# Scan enable is left free in the flow, so that hold is repaired on the
-# shift paths as well. Sign-off holds it in each mode.
-unset_case_analysis [get_ports scan_en]
 
 source flow/hold.tcl
 source $::env(PLATFORM)/setRC.tcl
@@ -42,6 +39,26 @@ foreach inst [$block getInsts] {
 # Tree
 # ---------------------------------------------------------------------------
 
+# A gate with few registers drives them itself. The tree builder would give
+# each such group a root and two leaf buffers of the largest size, and those
+# crowd the context area, where their trunk nets overflow M6 and M7.
+set small_gate_master [[ord::get_db] findMaster $::env(CTS_SMALL_GATE)]
+set small_gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {[llength [$net getITerms]] - 1 <= $::env(CTS_SMALL_GATE_SINKS)} {
+    $inst swapMaster $small_gate_master
+    lappend small_gate_nets $net
+  }
+}
+puts "Clock gates driving their registers directly: [llength $small_gate_nets]"
+foreach net $small_gate_nets {
+  cts::set_skip_clock_nets $net
+}
+
 # Clock buffers stay LVT, so that the SLVT share goes to data paths.
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
@@ -51,7 +68,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -balance_levels \
   -dont_use_dummy_load
 unset_dont_use $slvt_cells
 set_dont_use $::env(DONT_USE_CELLS)
@@ -60,63 +76,109 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# Macros onto register leaf nets
+# Clock sinks
 # ---------------------------------------------------------------------------
 
-# Register leaf nets below one clock net, with the late arrival at one of
-# their register clock pins. Clock gates end the search, so that a macro is
-# never hung behind a gate that its own net does not pass.
-proc leaf_nets {root} {
-  set leaves {}
+# Register clock pins below a clock net, through buffers and inverters, as
+# {net pin} pairs. Clock gates and macros end the search.
+proc register_sinks {root} {
+  set sinks {}
   set nets [list $root]
   while {[llength $nets] > 0} {
-    set net   [lindex $nets 0]
-    set nets  [lrange $nets 1 end]
-    set clock_pin ""
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       set inst   [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master isBlock]} {
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
         continue
       }
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]} {
-        set clock_pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend sinks [list $net [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
         continue
       }
-      set cell [lindex [get_lib_cells */[$master getName]] 0]
-      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc percentile {values fraction} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
+}
+
+# Clock gates of one clock, found through buffers from its port
+proc clock_gates {port} {
+  set gates {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
         set output [$inst getFirstOutput]
-        if {[$output getNet] ne "NULL"} {
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
         }
       }
     }
-    if {$clock_pin ne ""} {
-      lappend leaves [list $net [get_property $clock_pin arrival_max_rise]]
-    }
   }
-  return $leaves
+  return $gates
 }
 
-# Mean late arrival over the registers
-set arrival_sum 0.0
-set register_pins [all_registers -clock_pins]
-foreach pin $register_pins {
-  set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
-}
-set target_arrival [expr {$arrival_sum / [llength $register_pins]}]
-puts "Mean register clock arrival [format %.1f $target_arrival] ps"
+# ---------------------------------------------------------------------------
+# Macros onto the register tree
+# ---------------------------------------------------------------------------
 
-# Each macro gets a leaf buffer of its own beside its clock pin, driven from
-# the net above the register leaf within reach whose arrival is nearest to
-# the registers' mean (or above the nearest leaf if none is within reach).
-# Hanging the pin on the leaf itself would load it and delay its registers.
+# Arrivals at the ungated registers of clk set the target for the macros and
+# for the gated groups.
+set clk_net [[$block findBTerm clk] getNet]
+set free_arrivals {}
+set leaf_arrival [dict create]
+foreach sink [register_sinks $clk_net] {
+  lassign $sink net pin
+  set arrival [late_arrival $pin]
+  lappend free_arrivals $arrival
+  if {![dict exists $leaf_arrival $net] || $arrival > [dict get $leaf_arrival $net]} {
+    dict set leaf_arrival $net $arrival
+  }
+}
+set target_low    [percentile $free_arrivals 0.10]
+set target_median [percentile $free_arrivals 0.50]
+set target_high   [percentile $free_arrivals 0.95]
+puts [format "Ungated clk registers: %d, arrival p10 %.1f ps, p95 %.1f ps" \
+  [llength $free_arrivals] $target_low $target_high]
+
+# Each macro gets a buffer of its own, fed from the input net of a register
+# leaf buffer within reach and placed halfway between that leaf buffer and
+# the macro clock pin. The macro clock
+# pin loads as much as 40 registers, so it would slow a leaf that it joined,
+# and a long wire on the leaf's input net would slow every leaf there. Of the
+# leaves within reach, the one nearest the middle of the target window is
+# taken.
 set reach [expr {$::env(CTS_MACRO_REACH) * $dbu}]
 set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set target_middle [expr {($target_low + $target_high) / 2.0}]
 set macro_count 0
+set macro_buffers {}
 foreach entry $macro_clock_pins {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -124,8 +186,7 @@ foreach entry $macro_clock_pins {
   set best_cost ""
   set near_leaf ""
   set near_distance ""
-  foreach leaf [leaf_nets $root] {
-    lassign $leaf net arrival
+  dict for {net arrival} $leaf_arrival {
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
@@ -133,7 +194,7 @@ foreach entry $macro_clock_pins {
       set near_leaf $driver
       set near_distance $distance
     }
-    set cost [expr {abs($arrival - $target_arrival)}]
+    set cost [expr {abs($arrival - $target_middle)}]
     if {$distance <= $reach && ($best_cost eq "" || $cost < $best_cost)} {
       set best_leaf $driver
       set best_cost $cost
@@ -150,19 +211,77 @@ foreach entry $macro_clock_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  # Just outside the macro on its pin edge, past the halo
-  set outline [[$iterm getInst] getBBox]
-  if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
-    set buffer_x [expr {[$outline xMin] - 3 * $dbu}]
-  } else {
-    set buffer_x [expr {[$outline xMax] + 2 * $dbu}]
-  }
-  $buffer setLocation $buffer_x $pin_y
+  lassign [$best_leaf getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $buffer $macro]
   incr macro_count
   puts "$macro clock from [$parent getName] beside [$best_leaf getName]"
 }
 global_connect
+estimate_parasitics -placement
+
+# A macro still clocked after the window gets the next larger buffer.
+foreach entry $macro_buffers {
+  lassign $entry buffer macro
+  foreach master $::env(CTS_MACRO_UPSIZE) {
+    if {[late_arrival [get_pins $macro/clk]] <= $target_high} {
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    puts [format "%s clock buffer now %s" $macro $master]
+  }
+}
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Gated groups
+# ---------------------------------------------------------------------------
+
+# The tree builder starts each gated branch early by its estimate of the
+# gate's own subtree, and overshoots by up to 45 ps. A group whose middle
+# arrives ahead of the ungated registers' median gets a delay buffer in front
+# of its gate, one per round.
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set delay_count 0
+set clk_gates [clock_gates clk]
+for {set round 1} {$round <= $::env(CTS_DELAY_ROUNDS)} {incr round} {
+  set early_gates {}
+  foreach gate $clk_gates {
+    set arrivals {}
+    foreach sink [register_sinks [[$gate findITerm GCLK] getNet]] {
+      lappend arrivals [late_arrival [lindex $sink 1]]
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+    if {$middle < $target_median - $::env(CTS_DELAY_STEP) / 2.0} {
+      lappend early_gates $gate
+    }
+  }
+  puts "Delay round $round: [llength $early_gates] gated groups ahead of [format %.1f $target_median] ps"
+  if {[llength $early_gates] == 0} {
+    break
+  }
+  foreach gate $early_gates {
+    set clock_pin [$gate findITerm CLK]
+    set parent    [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$delay_count]
+    set net    [odb::dbNet_create $block clknet_delay_$delay_count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    incr delay_count
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+puts "Delay buffers ahead of clock gates: $delay_count"
 
 # ---------------------------------------------------------------------------
 # Constraints after the tree
@@ -173,7 +292,6 @@ global_connect
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-unset_case_analysis [get_ports scan_en]
 
 report_clock_skew
 report_worst_slack -max

@@ -10,9 +10,6 @@ read_db $source_build/6_final.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-# Scan enable is left free in the flow, so that hold is repaired on the
-# shift paths as well. Sign-off holds it in each mode.
-unset_case_analysis [get_ports scan_en]
 foreach corner {slow fast typical} {
   read_spef -corner $corner $source_build/6_final.spef
 }

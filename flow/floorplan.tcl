@@ -250,27 +250,32 @@ if {$worst_reach > $::env(TAP_REACH) * $dbu} {
 set wall_top [microns [expr {$way3_top + $::env(MACRO_HALO) * $dbu}]]
 set die_top  [microns $die_height]
 
-# Metadata pins beside the wall, bit i of meta_in facing bit i of meta_out on
-# the same M4 track, three tracks apart, so the feedthrough runs straight
+# Metadata pins above the wall, bit i of meta_in facing bit i of meta_out on
+# the same M4 track, two tracks apart, so the feedthrough runs straight.
+# Over the wall only M6 runs east-west, and the macros' read data already
+# fill it there, so the feedthrough crosses in the logic band.
 set meta_pins [list meta_in_valid meta_out_valid]
 foreach bit [lsort -integer [lmap port [get_ports meta_in_data*] {regexp -inline {\d+} [get_name $port]}]] {
   lappend meta_pins meta_in_data\[$bit\] meta_out_data\[$bit\]
 }
-set y [expr {[$core yMin] + 12 + 48 * 8}]
+set pin_pitch [expr {$::env(META_PIN_TRACKS) * 48}]
+set y [expr {$way3_top + $::env(MACRO_HALO) * $dbu + 12 + 48 * 8}]
+set y [expr {$y - ($y - 12) % 48}]
 foreach {in_name out_name} $meta_pins {
   place_pin -pin_name $in_name -layer M4 -location [list 0 [microns $y]] \
     -pin_size {0.192 0.024} -force_to_die_boundary
   place_pin -pin_name $out_name -layer M4 -location [list [microns $die_width] [microns $y]] \
     -pin_size {0.192 0.024} -force_to_die_boundary
-  incr y [expr {3 * 48}]
+  incr y $pin_pitch
 }
-if {$y > $way3_top} {
-  error "FLOW-ERROR metadata pins reach [microns $y] um, above the macro wall"
+set meta_top [microns $y]
+if {$y > $die_height - 8 * $dbu} {
+  error "FLOW-ERROR metadata pins reach $meta_top um, too near the north edge"
 }
 
-# Descriptors on the west and copies on the east, above the wall
-set_io_pin_constraint -region left:$wall_top-$die_top -pin_names [get_ports {desc_*}]
-set_io_pin_constraint -region right:$wall_top-$die_top -pin_names [get_ports {copy_*}]
+# Descriptors on the west and copies on the east, above the metadata
+set_io_pin_constraint -region left:$meta_top-$die_top -pin_names [get_ports {desc_*}]
+set_io_pin_constraint -region right:$meta_top-$die_top -pin_names [get_ports {copy_*}]
 
 # APB, credits, clocks, resets and scan on the north
 set_io_pin_constraint -region top:* -pin_names [get_ports {apb_* crd_* rst_n scan_*}]

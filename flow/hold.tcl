@@ -27,7 +27,16 @@ proc repair_hold {} {
   # inputs need about five of those.
   set hold_cells [get_lib_cells */HB*_ASAP7_75t_L]
   unset_dont_use $hold_cells
+
+  # Scan enable is freed for the repair, so that the shift paths get their
+  # hold delay too. Its own paths to the scan pins are taken out of setup
+  # meanwhile, because at the functional period they would set the worst setup
+  # slack, against which the repair judges every buffer it adds.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
   set_dont_use $hold_cells
   unset_dont_touch $loop_nets
 }

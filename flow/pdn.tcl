@@ -122,6 +122,40 @@ proc via_box {via layer x y} {
   }
 }
 
+# Stacks from the macros' M4 stripes, thinned to one stripe in
+# MACRO_STACK_STEP of each net under each strap. A stack at every stripe
+# blocks about half the M6 tracks over the wall, which is the only
+# east-west layer there.
+set macro_columns [dict create]
+dict for {position levels} $stacks {
+  if {[dict exists $levels M4] && ![dict exists $levels M3]} {
+    lassign $position x y
+    set net [[[lindex [dict get $levels M4] 0] getNet] getName]
+    dict lappend macro_columns [list $net $x] [list $y $position]
+  }
+}
+set thinned 0
+dict for {column entries} $macro_columns {
+  set index 0
+  foreach entry [lsort -integer -index 0 $entries] {
+    set position [lindex $entry 1]
+    if {$index % $::env(MACRO_STACK_STEP) != 0} {
+      dict for {layer level} [dict get $stacks $position] {
+        odb::dbSBox_destroy [lindex $level 1]
+      }
+      foreach layer {M3 M4 M5 M6 M7 M8} {
+        if {[dict exists $landings $position $layer]} {
+          odb::dbSBox_destroy [dict get $landings $position $layer]
+        }
+      }
+      dict unset stacks $position
+      incr thinned
+    }
+    incr index
+  }
+}
+puts "PDN macro stacks removed by thinning $thinned"
+
 # Where an M9 strap covers only the edge of a macro, pdngen centres the cuts
 # on the overlap, off the strap's centre, and the M7 landing can hit a
 # reserved track. Such a stack is removed; the macro keeps the stacks of its

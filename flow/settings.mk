@@ -16,6 +16,7 @@ COLUMN_WIDTH         = 8
 MACRO_HALO           = 2
 TAP_DISTANCE         = 25
 TAP_REACH            = 30
+META_PIN_TRACKS      = 2
 
 # The outline is derived from the netlist until RTL freeze. Then the die size
 # found at freeze is written here as "width height" in um.
@@ -25,6 +26,9 @@ FROZEN_DIE           =
 RESERVED_LAYERS      = M6 M7
 RESERVED_OFFSET      = 0.016
 RESERVED_PITCH       = 0.256
+
+# Power grid
+MACRO_STACK_STEP     = 4
 
 # Routing
 MIN_ROUTING_LAYER    = M2
