@@ -181,8 +181,10 @@ set x [expr {$west_edge + 1 * $pair_pitch}]
 place [dict get $macros u_route_way2] $x $wall_y MY
 set way3_top [place [dict get $macros u_route_way3] [expr {$x + $right_step}] $wall_y R0]
 
-# Tunnel on way 3, pins toward channel B
-place [dict get $macros u_tunnel] [expr {$x + $right_step}] $way3_top R0
+# Tunnel on way 3, pins toward channel B, two rows above it. Abutted, the
+# tunnel's lowest read-data pin, 0.028 um above its bottom edge, was left
+# with an M4 spacing violation against way 3's top edge (run 7).
+place [dict get $macros u_tunnel] [expr {$x + $right_step}] [expr {$way3_top + 2 * $row_height}] R0
 
 # List clusters C and D. Lower banks keep their pins' top (address) end up,
 # upper banks are flipped, so all address pins meet at mid-height.

@@ -18,10 +18,13 @@ file mkdir $reports
 # Electrical repair and legalization
 # ---------------------------------------------------------------------------
 
-# repair_design leaves a constant net alone, and the functional constraints
-# hold scan_en at 0. The hold is lifted while its buffer tree is built.
+# repair_design and buffer_ports leave a constant net alone, and the
+# functional constraints hold scan_en at 0. The hold is lifted while its
+# buffer tree is built. Every input and output port gets a buffer of its own
+# beside the pin (clock ports are left to the tree).
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

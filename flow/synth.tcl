@@ -25,6 +25,11 @@ read_slang -D SYNTHESIS --top mre --ignore-assertions \
 setattr -unset init
 hierarchy -check -top mre
 
+# A register declared (* keep *) in the RTL is a deliberate copy: its flops
+# are kept, so that generic synthesis does not merge equal registers.
+select -set kept_registers w:* a:keep %i
+setattr -set keep 1 @kept_registers %ci1:+\$dff\[Q\] t:\$*dff* %i
+
 # Register wires are kept through generic synthesis. A register that drives
 # a port or a wire of a parent module would otherwise take that name.
 setattr -set keep 1 t:\$*dff* %x:+\[Q\] t:\$*dff* %d

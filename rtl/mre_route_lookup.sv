@@ -36,7 +36,11 @@ module mre_route_lookup #(
   logic [3:0]               way_enable;
   logic [3:0][7:0]          way_address;
   logic                     stage_clk;
-  logic [79:0]              stage_key;
+  // One copy of the key for each way's comparator. A single copy drove the
+  // four comparators, which stand about 80 um apart along the macro wall,
+  // and missed setup on routed parasitics. (* keep *) stops synthesis from
+  // merging the copies back into one register.
+  (* keep *) logic [3:0][79:0] stage_key;
   logic [3:0][7:0]          stage_index;
   logic [3:0]               way_hit;
   logic [1:0]               winner;
@@ -111,7 +115,9 @@ module mre_route_lookup #(
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_key      <= head_data[127:48];
+    for (int way = 0; way < 4; way++) begin
+      stage_key[way] <= head_data[127:48];
+    end
     stage_index    <= hash_index;
     lookup_context <= issue_context;
     lookup_handle  <= head_data[31:0];
@@ -121,7 +127,7 @@ module mre_route_lookup #(
 
   // Key compare, lowest way wins
   for (genvar way = 0; way < 4; way++) begin : g_compare
-    assign way_hit[way] = way_read_data[way][88] & (way_read_data[way][79:0] == stage_key);
+    assign way_hit[way] = way_read_data[way][88] & (way_read_data[way][79:0] == stage_key[way]);
   end
 
   always_comb begin
