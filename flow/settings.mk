@@ -18,9 +18,9 @@ TAP_DISTANCE         = 25
 TAP_REACH            = 30
 META_PIN_TRACKS      = 2
 
-# The outline is derived from the netlist until RTL freeze. Then the die size
-# found at freeze is written here as "width height" in um.
-FROZEN_DIE           =
+# The outline was derived from the netlist until RTL freeze. This is the die
+# size found then, width and height in um.
+FROZEN_DIE           = 217.888 156.448
 
 # Reserved chip tracks on M6 and M7
 RESERVED_LAYERS      = M6 M7
