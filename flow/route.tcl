@@ -64,23 +64,37 @@ report_worst_slack -min
 
 source flow/padding.tcl
 
-# The repair runs inside an incremental global route, so that only the nets
-# it touched are routed again.
-global_route -start_incremental
+# Each repair runs on global-route parasitics outside the incremental mode,
+# and only the legalization after it runs inside, so that the nets it moved
+# are routed again. repair_timing inside the incremental mode stopped the
+# run with GRT-0229 (an edge usage of 65535, a count gone below zero).
+proc legalize_routed {name} {
+  global build
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/congestion_$name.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 repair_design
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build/reports/congestion_repair_design.rpt
+legalize_routed repair_design
 
-# Setup and hold repair are left to the ECO stage on the routed database
-# (flow/eco.tcl), with extracted parasitics. Here, repair_timing inside an
-# incremental global route ran 18 minutes on its first pass and then stopped
-# the run with GRT-0229 (an edge usage of 65535 against a limit of 3200, a
-# count gone below zero) near the tunnel macro's pins.
+# LVT first, SLVT only for what LVT could not close
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_iterations 300 -skip_last_gasp
+unset_dont_use $slvt_cells
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_iterations 300
+repair_hold
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# Hold buffers on long nets break the slew limit, so slew is repaired again.
+repair_design
+legalize_routed repair_timing
+report_tns
 
 # ---------------------------------------------------------------------------
 # Antennas
