@@ -529,6 +529,19 @@ core is inset so that whole rows fit. The chip places its eight engines on a
 0.256 um grid, so the reserved tracks of section 13 stay on the chip's tracks
 also when the block is mirrored. The outline is fixed at RTL freeze.
 
+RTL freeze is declared at the netlist with one key copy for each route way
+(section 16.8). The outline derived from that netlist is now fixed, as below.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+==========================  ==========================================
+Item                        At RTL freeze
+==========================  ==========================================
+die                         217.888 x 156.448 um (34,088 um2), 1.39:1
+core                        215.676 x 154.170 um (33,251 um2)
+starting utilization        52.04% (4,665 um2 of cells, 12,640 um2 of
+                            macros)
+==========================  ==========================================
+
 The macros form one wall along the south edge, 84 um deep, ordered west to
 east as the data flows. Macros face each other in pairs across a channel of
 about 12 um, and the logic that reads them sits in that channel. A facing
@@ -539,7 +552,8 @@ Group              Macros            Arrangement
 =================  ================  =============================================
 route pair A       way 0, way 1      facing, read data toward the logic band
 route pair B       way 2, way 3      facing, read data toward the logic band
-tunnel             tunnel table      on top of way 3, pins toward channel B
+tunnel             tunnel table      two rows above way 3, pins toward
+                                     channel B
 list cluster C     banks 0 to 3      two facing columns of two, address pins
                                      meeting at mid-height
 list cluster D     banks 4 to 7      as cluster C, east of it
@@ -678,8 +692,8 @@ standard-cell area was estimated at about 4,400 um2, and trial synthesis at
 core is then (12,640 + 4,400) / 0.52 = 32,770 um2, or 214.2 x 153.0 um at
 1.4 to 1. The nearest quantized die to that core is
 214.304 um (837 x 0.256 + 0.032) by 153.120 um (598 x 0.256 + 0.032) before the
-row inset. The floorplan derives the outline from the synthesized netlist
-until RTL freeze, so these sizes are estimates until then.
+row inset. The floorplan derived the outline from the synthesized netlist
+until RTL freeze. The frozen outline is given in section 10.
 
 Across the wall, the four groups of two facing macros take
 4 x (2 x 16.72 + 12) = 181.8 um, and the two metadata columns 16 um. That
@@ -783,6 +797,16 @@ Contexts  Cells     Flops
 48,000 placed instances. The design stays below that figure, and it is
 neither padded nor cut to reach it. The placed count is recorded with the
 placement run.
+
+16.8 Route key copies
+~~~~~~~~~~~~~~~~~~~~~
+
+The compare stage holds four copies of the 80-bit route key, one beside
+each way's comparator. With a single copy, one register drove the four
+comparators, which stand about 80 um apart along the macro wall, and the
+first routed layout missed setup on that path by 178.8 ps at SS: 386 ps of
+the path went from the key register's clock pin through two buffers to the
+comparator input. The copies add 240 flops and no edge of latency.
 
 17 Known limitations
 --------------------
