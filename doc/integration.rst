@@ -15,7 +15,8 @@ MRE specification and the MRE ports and registers document.
 
 The outline has an aspect ratio of 1.4 to 1 with the long edge east-west.
 Its width and height are each 0.032 um plus a multiple of 0.256 um. The size
-is fixed at RTL freeze and stands in the LEF abstract.
+was fixed at RTL freeze at 217.888 x 156.448 um and stands in the LEF
+abstract.
 
 2 Hand-off views
 ----------------

@@ -21,7 +21,19 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 6      global route        7c07ff0      --        --         --        137       --     --         `global_route`_
 7      GDS, sign-off       ce609e4      -188.5    -11,050    -56.3     0         1      41,303     `first_route`_
 8      ECO on run 7        4b27eb6      -619.7    -86,860    -25.5     --        1      --         `first_route`_
+9      GDS, sign-off       1097322      -144.9    -11,840    -28.9     0         0      42,332     `clean_signoff`_
+10     global route        7f99a65      -3.3      -25.8      -3.5      0         --     --         `clean_signoff`_
+11     global route        (trial)      -70.8     -1,211     -17.5     0         --     --         `clean_signoff`_
+12     global route        (trial)      -76.6     -13,062    -10.8     0         --     --         `clock_tree_trial`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ===================
+
+Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
+no timing repair after the tree. Run 10 is the route stage with repair on
+global-route parasitics, on run 9's tree; its figures are those at global
+route ahead of detailed routing. Run 11 is the same repair tried on run 7's
+tree database, and run 12 a clock tree built with M3 wire estimates and
+20 um clusters, not adopted; both ran from scratch scripts and were stopped
+at global route.
 
 Cells are standard cells without tap, fill or decap. Runs 5 to 7 time
 propagated clocks; runs 5 and 6 use placement and global-route estimates,
@@ -41,3 +53,5 @@ standard cells and 12,640 um2 of macros in a core of 215.460 x 153.630 um.
 .. _second_clock_tree: second_clock_tree.rst
 .. _global_route: global_route.rst
 .. _first_route: first_route.rst
+.. _clean_signoff: clean_signoff.rst
+.. _clock_tree_trial: clock_tree_trial.rst

@@ -12,7 +12,8 @@ It also carries the pipeline's 512-bit metadata bus through two flop stages.
 
 ![Routed layout: macro wall on the south edge, logic band above it, routing on M2 to M7](doc/images/mre_routed.png)
 
-The picture is the routed design of run 7 (`runs/first_route.rst`), drawn
+The picture is the routed design of run 9 (run record "Clean-checkout
+sign-off and route-stage repair", section 1), drawn
 with KLayout from `build/mre/6_final.def` by `flow/route_image.py`: macros
 in grey, wires coloured by layer from M2 (blue) to M7 (yellow), with M6
 (red) crossing the macro wall east-west. The supply mesh and the cells are
@@ -20,72 +21,77 @@ left out.
 
 ## Targets and results
 
-The targets are the specification's. Figures come from commit `ce609e4`
-(RTL and flow; its finish stage ran with the picture step that the next
-commit adds, and the later commits change only documents, the sign-off
-configuration, the ECO script and the picture script) and name the run that made them:
-"bench" is `signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants`
-at that commit, and run 7 is the first routed layout and whole sign-off run
-in `runs/runs.rst`. Run 7 is dirty: it had no timing repair after routing.
+The targets are the specification's. Figures come from run 9, a
+`make signoff` from a clean checkout of commit `1097322`, unless the row
+names another run. Run 9 had no timing repair after the clock tree. Run 10
+(commit `7f99a65`) adds that repair to the route stage, and its figures are
+at global route. The runs are listed in the runs table (MRE runs, section 1).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Copies per 1,000 cycles (workload) | at least 990 | 1000 | run 7 sign-off |
-| First copy, edges after acceptance | at most 10 | 9 | run 7 sign-off |
-| Setup, both modes | no negative slack at SS | -188.5 ps in func (288 endpoints) | run 7 sign-off |
-| Hold, both modes | no negative slack at SS, TT, FF | -56.3 ps at FF (330 endpoints) | run 7 sign-off |
-| Skew, each clock, every corner | at most 80 ps | clk 125.8 ps, apb_clk 110.3 ps at SS | run 7, `make check-skew` |
-| List-bank clock spread | at most 20 ps | 61.9 ps at SS | run 7, `make check-skew` |
-| Clock-pin slew | at most 60 ps | 117 ps at TT (sign-off), 67.8 ps at SS (own check) | run 7 |
-| Placed cells | about 48,000 | 41,303 standard cells and 5,808 taps (at the largest legal `WALK_CONTEXTS`, 24) | run 7 |
-| Outline | 1.4:1, long edge east-west | die 217.632 x 155.936 um (33,937 um2), core 215.460 x 153.630 um (33,101 um2) | run 3, unchanged |
-| Starting utilization | 52% | 52.1% | run 3 |
-| SLVT share of standard cells | at most 25% | 0.9% | run 7, `make check-vt` |
-| Scan chains | 20, at most 600 flops | 20, longest 374, all shift through the final netlist | run 7 |
-| Line and branch coverage | at least 90% | 100% (362 lines) and 100% (154 branches) | run 7 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | run 7 sign-off |
-| Static IR drop per rail | at most 3% | VDD 2.00%, VSS 2.17% (fed at the M9 pins) | run 7 sign-off |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations judged (deck on 71 of 352 windows; 45,016 markers in 18 rules that stock blocks break too), LVS clean (ASAP7 has no LVS deck: wiring traced to pins); the router left one M4 spacing violation | run 7 sign-off |
-| Manufacturability rules report | no exception | 3,541 clock-trunk shapes below M6 on 120 of 315 trunk nets; padding and reserved tracks clean | run 7, `make rules-report` |
-| Global route | no overflow | 0 | run 7 |
-| Registers behind clock gates | (reported) | clk 4,764 of 7,096, apb_clk 256 of 313 | run 5 clock-tree database, traced |
-| Power at the workload | (reported) | 102.17 mW at TT, 89.5 mW of it in the macros | run 7 sign-off |
+| Copies per 1,000 cycles (workload) | at least 990 | 1000 | run 9 sign-off |
+| First copy, edges after acceptance | at most 10 | 9 | run 9 sign-off |
+| Setup, both modes | no negative slack at SS | -144.9 ps in func (645 endpoints), -47.3 ps in shift; -3.3 ps at global route in run 10 | run 9 sign-off, run 10 |
+| Hold, both modes | no negative slack at SS, TT, FF | -28.9 ps at SS, -20.4 ps at FF (104 endpoints); -3.5 ps at global route in run 10 | run 9 sign-off, run 10 |
+| Skew, each clock, every corner | at most 80 ps | clk 88.3 ps at SS, 69.0 at FF, 74.8 at TT; apb_clk 14.1 ps | run 9, `make check-skew` |
+| List-bank clock spread | at most 20 ps | 32.3 ps at SS | run 9, `make check-skew` |
+| Clock-pin slew | at most 60 ps | 126 ps at TT (sign-off, 324 pins), 128.5 ps at SS (own check) | run 9 |
+| Port skew | sign-off's limit | 29 ps, passes | run 9 sign-off |
+| Slew and port buffers | Liberty's 320 ps; a buffer at each port | 162 pins over at SS (worst 397 ps); every port buffered | run 9 sign-off |
+| Placed cells | about 48,000 | 42,332 standard cells and 5,825 tap and end cells (at the largest legal `WALK_CONTEXTS`, 24) | run 9 |
+| Outline (frozen) | 1.4:1, long edge east-west | die 217.888 x 156.448 um (34,088 um2), core 215.676 x 154.170 um (33,251 um2) | run 9 |
+| Starting utilization | 52% | 52.04% | run 9 |
+| SLVT share of standard cells | at most 25% | 0.6% | run 9, `make check-vt` |
+| Scan chains | 20, at most 600 flops | 20, longest 387, all shift through the final netlist | run 9 |
+| Line and branch coverage | at least 90% | 100% and 100% | run 9 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | run 9 sign-off |
+| Static IR drop per rail | at most 3% | 2.73% (fed at the M9 pins) | run 9 sign-off |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations judged (46,206 markers in rules that stock blocks break too), LVS clean (ASAP7 has no LVS deck: wiring traced to pins); the router left no violation | run 9 sign-off |
+| Manufacturability rules report | no exception | 2,865 clock-trunk shapes below M6 on 127 of 274 trunk nets; padding and reserved tracks clean | run 9, `make rules-report` |
+| Global route | no overflow | 0 | run 9 |
+| Registers behind clock gates | (reported) | clk 5,004 of 7,336, apb_clk 256 of 313 | run 9, `make check-skew` |
+| Power at the workload | (reported) | 102.41 mW at TT, 89.5 mW of it in the macros | run 9 sign-off |
 
 The block is one hardened level, so flat timing across a hierarchy does not
 apply.
 
 ## Status
 
-Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the
-review table, the reference model, the full RTL, the testbench (every run
-passing, with coverage and mutants above their bars), the constraints of both
-modes, scan insertion with 20 chains, the flow from synthesis to GDS (it
-runs end to end; its timing is open), and
-the own checks (four-state simulation, floorplan, skew and clock slew, Vt
-mix, scan shift, rules report), each with a self-test that shows it failing
-on a broken input. CI (`make ci`) holds the front end and the flow through
-global placement at every landing.
+RTL freeze is declared at commit `b34d250`, with the outline in the table
+above (specification, section 10). The last RTL change gave each route way
+its own copy of the lookup key, since one key register drove four
+comparators 80 um apart and missed setup by 178.8 ps in run 7
+(specification, section 16.8). Later RTL changes need a reason from a
+report, a review or a failing test.
 
-Run 7 took the full-size design from the clock tree to GDS and through the
-whole sign-off run in both modes (`runs/first_route.rst`). Global routing
-ends with no overflow, and the sign-off checks of function, equivalence,
-placement, macros, grid, antenna, power, IR drop, DRC, LVS, corners,
-parasitics, SDC, constraints and exceptions pass on it; structure and
-crossings pass in a later `--only` run on the same database, once the
-constant outputs, unread inputs and crossings were listed in
-`signoff/mre.toml`.
+Closed: the specification, the review table, the reference model, the RTL,
+the testbench (every run passing, with coverage and mutants above their
+bars), the constraints of both modes, scan insertion with 20 chains, the
+flow from synthesis to GDS, and the own checks (four-state simulation,
+floorplan, skew and clock slew, Vt mix, scan shift, rules report), each with
+a self-test that shows it failing on a broken input. CI (`make ci`) holds the
+front end and the flow through global placement at every landing.
+
+Run 9 is the first `make signoff` from a clean checkout to reach GDS and a
+complete sign-off report in both modes (run record "Clean-checkout sign-off
+and route-stage repair"). Its
+verdict is SIGNOFF FAIL: the routing check failed only because the pending
+list still held a routing row with nothing under it (the router left no
+violation), and the row is now removed. Function, equivalence, structure,
+crossings, placement, macros, grid, power, IR drop, DRC, LVS, corners,
+parasitics, SDC, constraints, exceptions and goals pass.
 
 Open, each with its figure in `signoff/pending`, the one list of open items:
-setup and hold slack, port skew and clock-pin slew, slew and port buffers,
-one routing violation, the own skew check and rules report, the ECO stage,
-a `make signoff` from a clean checkout, two mutant survivors, and RTL
-freeze. RTL freeze is not declared: the route compare to the tunnel address
-misses setup by 188.5 ps on routed parasitics, and the next pass decides
-whether it needs an RTL change. A first ECO (run 8) improved hold to -25.5 ps
-but broke setup to -619.7 ps with hold buffers sized on wire-load estimates,
-and is not adopted (`runs/first_route.rst`, section 6). The block is not signed off. The walk-limit
-resume weakness and the one-node-list rate of one flow are listed in
-`doc/spec.rst` section 17.
+setup and hold slack, clock-pin slew, slew, the own skew check and rules
+report, the ECO stage, and two mutant survivors that no legal bench stimulus
+tells apart from the design. Run 10 repairs timing in the route stage on
+global-route parasitics; its routed result and sign-off were not complete
+when these figures were taken. A clock tree built with M3 wire estimates
+(run 12) spread the clk arrivals further and is not adopted
+(run record "Clock-tree trial on the freeze netlist"). The block is not
+signed off. The walk-limit
+resume weakness and the one-node-list rate of one flow are listed in the
+specification, section 17.
 
 ## Layout of the repository
 
@@ -120,11 +126,12 @@ Only SIGNOFF PASS from `signoff run signoff/mre.toml` signs the block off.
 | `make signoff` | every stage to GDS, then `signoff run signoff/mre.toml` and the own checks; fails if either fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make eco` | timing repair on the routed database with its extracted parasitics, then routing, fill and GDS again under `build/mre/eco`; `signoff run signoff/mre.toml -D final=build/mre/eco` judges that result |
 
-Run 7's stages took 4,838 s (route), 103 s (finish), 1,026 s (sign-off run)
-and 1,147 s (own checks) on this machine. Synthesis to placement took 13
-minutes in an unfinished clean-checkout run, and the clock tree 2,508 s in
-run 5. No `make signoff` from a clean checkout has reached the end yet, so
-its run time is not known.
+`make signoff` from a clean checkout (run 9, commit `1097322`) took 11,684 s
+(3 h 15 min) on this machine with 6 threads (12 in routing), another run
+sharing the machine during its route stage: 14 minutes to placement, 49 for
+the clock tree, 89 for routing, 2 for the final views, and 42 for the
+sign-off run and the own checks. It ends with exit status 2, since the
+sign-off and the skew and rules checks fail.
 
 Each stage runs again only when the content of its inputs or settings has
 changed (`flow/stamp.py`).
