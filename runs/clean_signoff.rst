@@ -126,9 +126,31 @@ after legalization                     -70.8       -17.5
 26 slew misses were left after the hold buffers, so the stage now runs
 ``repair_design`` once more after hold repair.
 
-Run 10 is that route stage on run 9's tree (commit ``7f99a65``, a clone
-whose build folder held run 9's stages up to the tree; their inputs are the
-same at that commit, so make reran from the route stage). On global-route
-parasitics it reached setup -3.3 ps and hold -3.5 ps (TNS -25.8 ps) after
-85 buffers and 953 resized cells (547 of them to SLVT) for setup and 321
-hold buffers.
+Run 10 is ``make signoff`` at commit ``7f99a65`` on a clone whose build
+folder held run 9's stages up to the tree. Their inputs are the same at that
+commit, so make reran from the route stage. On global-route parasitics the
+repair reached setup -3.3 ps and hold -3.5 ps (TNS -25.8 ps), with 85
+buffers and 953 resized cells (547 of them to SLVT) for setup and 321 hold
+buffers. The route stage took 9,026 s, and its detailed route ended with no
+violation. Its detailed route was held stopped for 37 minutes while run 9's
+detailed route used the memory. Sign-off on extracted parasitics compares
+with run 9 as below.
+
+==================  ==========================  ==========================
+Figure              Run 9                       Run 10
+==================  ==========================  ==========================
+setup, func, SS     -144.9 ps, 645 endpoints    -39.5 ps, 40 endpoints
+setup, shift, SS    -47.3 ps, 4 endpoints       +12.7 ps
+hold, SS / TT / FF  -28.9 / -22.7 / -20.4 ps    +3.8 / +4.7 / -8.8 ps
+slew over 320 ps    162 pins at SS              124 pins at SS
+clock-pin slew      126 ps at TT, 324 pins      124 ps at TT, 328 pins
+standard cells      42,332                      42,791
+power               102.41 mW                   102.43 mW
+IR drop             2.73%                       2.73%
+==================  ==========================  ==========================
+
+Run 10's verdict is the same as run 9's (routing fails on the stale pending
+row, the rest as listed). Its worst setup path is
+``u_next_hop.hop_context[2]`` into ``u_rewrite.copy_stage_data[174]``, and its
+worst hold path is metadata stage 1 into stage 2 (``meta_out_data[90]``),
+12 endpoints at FF.

@@ -22,15 +22,14 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 7      GDS, sign-off       ce609e4      -188.5    -11,050    -56.3     0         1      41,303     `first_route`_
 8      ECO on run 7        4b27eb6      -619.7    -86,860    -25.5     --        1      --         `first_route`_
 9      GDS, sign-off       1097322      -144.9    -11,840    -28.9     0         0      42,332     `clean_signoff`_
-10     global route        7f99a65      -3.3      -25.8      -3.5      0         --     --         `clean_signoff`_
+10     GDS, sign-off       7f99a65      -39.5     -386       -8.8      0         0      42,791     `clean_signoff`_
 11     global route        (trial)      -70.8     -1,211     -17.5     0         --     --         `clean_signoff`_
 12     global route        (trial)      -76.6     -13,062    -10.8     0         --     --         `clock_tree_trial`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
 no timing repair after the tree. Run 10 is the route stage with repair on
-global-route parasitics, on run 9's tree; its figures are those at global
-route ahead of detailed routing. Run 11 is the same repair tried on run 7's
+global-route parasitics, on run 9's tree, through sign-off. Run 11 is the same repair tried on run 7's
 tree database, and run 12 a clock tree built with M3 wire estimates and
 20 um clusters, not adopted; both ran from scratch scripts and were stopped
 at global route.

@@ -23,21 +23,23 @@ left out.
 
 The targets are the specification's. Figures come from run 9, a
 `make signoff` from a clean checkout of commit `1097322`, unless the row
-names another run. Run 9 had no timing repair after the clock tree. Run 10
-(commit `7f99a65`) adds that repair to the route stage, and its figures are
-at global route. The runs are listed in the runs table (MRE runs, section 1).
+names run 10. Run 9 had no timing repair after the clock tree. Run 10 is
+`make signoff` at commit `7f99a65`, whose route stage repairs setup, hold and
+slew on global-route parasitics; it ran on run 9's stages up to the clock
+tree, whose inputs that commit leaves unchanged. The runs are listed in the
+runs table (MRE runs, section 1).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Copies per 1,000 cycles (workload) | at least 990 | 1000 | run 9 sign-off |
 | First copy, edges after acceptance | at most 10 | 9 | run 9 sign-off |
-| Setup, both modes | no negative slack at SS | -144.9 ps in func (645 endpoints), -47.3 ps in shift; -3.3 ps at global route in run 10 | run 9 sign-off, run 10 |
-| Hold, both modes | no negative slack at SS, TT, FF | -28.9 ps at SS, -20.4 ps at FF (104 endpoints); -3.5 ps at global route in run 10 | run 9 sign-off, run 10 |
+| Setup, both modes | no negative slack at SS | -39.5 ps in func (40 endpoints, TNS -386 ps), +12.7 ps in shift (run 10); -144.9 ps in run 9 | run 10 sign-off |
+| Hold, both modes | no negative slack at SS, TT, FF | -8.8 ps at FF (12 endpoints), +3.8 ps at SS, +4.7 ps at TT (run 10); -28.9 ps in run 9 | run 10 sign-off |
 | Skew, each clock, every corner | at most 80 ps | clk 88.3 ps at SS, 69.0 at FF, 74.8 at TT; apb_clk 14.1 ps | run 9, `make check-skew` |
 | List-bank clock spread | at most 20 ps | 32.3 ps at SS | run 9, `make check-skew` |
-| Clock-pin slew | at most 60 ps | 126 ps at TT (sign-off, 324 pins), 128.5 ps at SS (own check) | run 9 |
+| Clock-pin slew | at most 60 ps | 124 ps at TT (sign-off, 328 pins; run 10), 128.5 ps at SS (own check, run 9) | runs 9 and 10 |
 | Port skew | sign-off's limit | 29 ps, passes | run 9 sign-off |
-| Slew and port buffers | Liberty's 320 ps; a buffer at each port | 162 pins over at SS (worst 397 ps); every port buffered | run 9 sign-off |
+| Slew and port buffers | Liberty's 320 ps; a buffer at each port | 124 pins over at SS (worst 376 ps; run 10); every port buffered | run 10 sign-off |
 | Placed cells | about 48,000 | 42,332 standard cells and 5,825 tap and end cells (at the largest legal `WALK_CONTEXTS`, 24) | run 9 |
 | Outline (frozen) | 1.4:1, long edge east-west | die 217.888 x 156.448 um (34,088 um2), core 215.676 x 154.170 um (33,251 um2) | run 9 |
 | Starting utilization | 52% | 52.04% | run 9 |
@@ -81,17 +83,18 @@ violation), and the row is now removed. Function, equivalence, structure,
 crossings, placement, macros, grid, power, IR drop, DRC, LVS, corners,
 parasitics, SDC, constraints, exceptions and goals pass.
 
+Run 10 took the same tree through the new route stage to GDS and sign-off:
+setup from -144.9 to -39.5 ps and hold from -28.9 to -8.8 ps on extracted
+parasitics, with the same verdict and the same open checks.
+
 Open, each with its figure in `signoff/pending`, the one list of open items:
 setup and hold slack, clock-pin slew, slew, the own skew check and rules
 report, the ECO stage, and two mutant survivors that no legal bench stimulus
-tells apart from the design. Run 10 repairs timing in the route stage on
-global-route parasitics; its routed result and sign-off were not complete
-when these figures were taken. A clock tree built with M3 wire estimates
-(run 12) spread the clk arrivals further and is not adopted
-(run record "Clock-tree trial on the freeze netlist"). The block is not
-signed off. The walk-limit
-resume weakness and the one-node-list rate of one flow are listed in the
-specification, section 17.
+tells apart from the design. A clock tree built with M3 wire estimates
+(run 12) spread the clk arrivals further and is not adopted (run record
+"Clock-tree trial on the freeze netlist"). The block is not signed off. The
+walk-limit resume weakness and the one-node-list rate of one flow are listed
+in the specification, section 17.
 
 ## Layout of the repository
 
