@@ -154,3 +154,10 @@ row, the rest as listed). Its worst setup path is
 ``u_next_hop.hop_context[2]`` into ``u_rewrite.copy_stage_data[174]``, and its
 worst hold path is metadata stage 1 into stage 2 (``meta_out_data[90]``),
 12 endpoints at FF.
+
+The own checks on run 10 gave clk skew 88.7 ps at SS (69.4 at FF, 75.1 at
+TT), apb_clk 14.1 ps, a list-bank spread of 31.7 ps, a clock-pin slew of
+126.8 ps, SLVT at 1.9% of 42,791 cells, 2,923 trunk shapes below M6 on 129
+of 274 trunk nets, and a clean four-state simulation and scan shift. Run 10's
+``make signoff`` took 11,379 s, the 37-minute stop included, and ended with
+exit status 2, as run 9's did.
