@@ -163,6 +163,20 @@ puts "PDN macro stacks removed by thinning $thinned"
 set m5 [$tech findLayer M5]
 set moved   0
 set dropped 0
+
+# Every stack's M5-M6 and M6-M7 vias sit on one M6 track, with the kit's
+# fixed vias, whose M6 shapes are one track tall. pdngen's own vias and
+# landing are 54 nm tall, and with the wide-metal spacing they block three M6
+# tracks at each rail. Between the two nets' columns that left no M6 track
+# free across a stack column, so every east-west clock trunk dropped to M4 or
+# M5 under each column it crossed. The landing is long enough for M6's
+# minimum area.
+set narrow_lower_via [$tech findVia VIA56]
+set narrow_upper_via [$tech findVia VIA67]
+set track_offset [expr {round($reserved_offset * $dbu)}]
+set track_pitch  [$m6 getPitch]
+set half_width   [expr {[$m6 getWidth] / 2}]
+set landing_half_length [expr {round(0.036 * $dbu)}]
 dict for {position levels} $stacks {
   lassign $position x y
   if {[dict exists $levels M7]} {
@@ -188,32 +202,27 @@ dict for {position levels} $stacks {
   }
   lassign [dict get $levels M5] swire lower_box lower_via
   lassign [dict get $levels M6] swire upper_box upper_via
-  lassign [via_box $lower_via $m6 $x $y] x1 y1 x2 y2
-  if {![reserved_hit $y1 $y2]} {
-    continue
-  }
-  set step 0
-  for {set shift 4} {$shift <= $pitch_dbu / 2} {incr shift 4} {
-    if {![reserved_hit [expr {$y1 + $shift}] [expr {$y2 + $shift}]]} {
-      set step $shift
-      break
-    }
-    if {![reserved_hit [expr {$y1 - $shift}] [expr {$y2 - $shift}]]} {
-      set step [expr {-$shift}]
+
+  # Nearest M6 track that is not reserved
+  set new_y ""
+  set nearest [expr {$track_offset + $track_pitch * round(($y - $track_offset) / double($track_pitch))}]
+  foreach step {0 1 -1 2 -2} {
+    set center [expr {$nearest + $step * $track_pitch}]
+    if {![reserved_hit [expr {$center - $half_width}] [expr {$center + $half_width}]]} {
+      set new_y $center
       break
     }
   }
-  set new_y [expr {$y + $step}]
+  if {$new_y eq ""} {
+    error "FLOW-ERROR no free M6 track for the via stack at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+  }
   set type [$lower_box getWireShapeType]
 
-  # M6 landing moves with the vias, M7 stretches to meet them, M5 bridges the
-  # step below.
-  set m7_box [via_box [lindex [dict get $levels M7] 2] $m7 $x $y]
+  # M6 landing one track tall on the new track, M7 stretches to meet it, M5
+  # bridges the step below.
+  set m7_box [via_box $upper_via $m7 $x $y]
   if {[dict exists $landings $position M6]} {
-    set box [dict get $landings $position M6]
-    odb::dbSBox_create $swire $m6 [$box xMin] [expr {[$box yMin] + $step}] \
-      [$box xMax] [expr {[$box yMax] + $step}] $type
-    odb::dbSBox_destroy $box
+    odb::dbSBox_destroy [dict get $landings $position M6]
   }
   if {[dict exists $landings $position M7]} {
     set box [dict get $landings $position M7]
@@ -222,20 +231,24 @@ dict for {position levels} $stacks {
   }
   odb::dbSBox_destroy $lower_box
   odb::dbSBox_destroy $upper_box
-  odb::dbSBox_create $swire $lower_via $x $new_y $type
-  odb::dbSBox_create $swire $upper_via $x $new_y $type
+  odb::dbSBox_create $swire $narrow_lower_via $x $new_y $type
+  odb::dbSBox_create $swire $narrow_upper_via $x $new_y $type
+  odb::dbSBox_create $swire $m6 [expr {$x - $landing_half_length}] [expr {$new_y - $half_width}] \
+    [expr {$x + $landing_half_length}] [expr {$new_y + $half_width}] $type
 
   foreach {layer old_box new_box} [list \
-      $m5 [via_box [lindex [dict get $levels M4] 2] $m5 $x $y] [via_box $lower_via $m5 $x $new_y] \
-      $m7 $m7_box [via_box $upper_via $m7 $x $new_y]] {
+      $m5 [via_box [lindex [dict get $levels M4] 2] $m5 $x $y] [via_box $narrow_lower_via $m5 $x $new_y] \
+      $m7 $m7_box [via_box $narrow_upper_via $m7 $x $new_y]] {
     lassign $old_box ax1 ay1 ax2 ay2
     lassign $new_box bx1 by1 bx2 by2
     odb::dbSBox_create $swire $layer [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] \
       [expr {max($ax2, $bx2)}] [expr {max($ay2, $by2)}] $type
   }
-  incr moved
+  if {$new_y != $y} {
+    incr moved
+  }
 }
-puts "PDN via stacks [dict size $stacks]  moved off reserved M6 tracks $moved  removed at macro edges $dropped"
+puts "PDN via stacks [dict size $stacks]  moved onto free M6 tracks $moved  removed at macro edges $dropped"
 
 # Reserved-track obstructions back in place
 foreach obstruction $obstructions {
