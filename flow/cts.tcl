@@ -41,7 +41,9 @@ foreach inst [$block getInsts] {
 
 # A gate with few registers drives them itself. The tree builder would give
 # each such group a root and two leaf buffers of the largest size, and those
-# crowd the context area, where their trunk nets overflow M6 and M7.
+# crowd the context area. The limit follows from the clock-pin slew of 60 ps:
+# on run 10, ICGx4 gates with 12 registers reached 55 ps at most, and those
+# with 16 (the contexts' position fields) 71 ps in the median and up to 100.
 set small_gate_master [[ord::get_db] findMaster $::env(CTS_SMALL_GATE)]
 set small_gate_nets {}
 foreach inst [$block getInsts] {
@@ -73,6 +75,157 @@ unset_dont_use $slvt_cells
 set_dont_use $::env(DONT_USE_CELLS)
 
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Leaf structure
+# ---------------------------------------------------------------------------
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {![$master isBlock] && ![string match ICG* [$master getName]] \
+    && [[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getIoType] eq "INPUT"}]
+}
+
+# Nets of both clocks, from their ports through buffers, inverters and gates
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue {}
+  foreach port {clk apb_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [is_register_clock $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# The global router keeps a clock net on M6 and M7 only when none of its loads
+# is a register clock pin, so a net that drives both buffers and registers
+# would take signal layers above the last buffer level. The tree builder
+# leaves a few registers on such nets, and its latency buffers behind the
+# small gates leave one register on the gate. Each register moves to the
+# net of the nearest buffer below it.
+set moved_sinks 0
+foreach net [clock_nets] {
+  set registers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[is_register_clock $iterm]} {
+      lappend registers $iterm
+    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend leaves [list [$iterm getInst] [$output getNet]]
+      }
+    }
+  }
+  if {[llength $registers] == 0 || [llength $leaves] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance ""
+    foreach leaf $leaves {
+      lassign $leaf buffer leaf_net
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_sinks
+  }
+}
+puts "Register clock pins moved off upper clock nets: $moved_sinks"
+
+# A gate or latency buffer left with more registers than CTS_GATE_LEAF_SINKS
+# has spread sinks whose wire breaks the clock-pin slew limit. Its registers
+# are split along their longer extent into groups of at most CTS_LEAF_GROUP,
+# each with a leaf buffer at its centre.
+set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+set split_count 0
+set leaf_count 0
+foreach net [clock_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  if {![string match ICG* [[$driver_inst getMaster] getName]] && ![string match delaybuf* [$driver_inst getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_register_clock $iterm]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] <= $::env(CTS_GATE_LEAF_SINKS)} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set groups [expr {int(ceil([llength $sinks] / double($::env(CTS_LEAF_GROUP))))}]
+  set size   [expr {int(ceil([llength $sinks] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set buffer [odb::dbInst_create [ord::get_db_block] $leaf_master clkbuf_gate_leaf_$leaf_count]
+    set leaf_net [odb::dbNet_create [ord::get_db_block] clknet_gate_leaf_$leaf_count]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr leaf_count
+  }
+  incr split_count
+}
+global_connect
+puts "Gated groups split: $split_count with $leaf_count leaf buffers"
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
@@ -242,9 +395,21 @@ estimate_parasitics -placement
 # gate's own subtree, and overshoots by up to 45 ps. A group whose middle
 # arrives ahead of the ungated registers' median gets a delay buffer in front
 # of its gate, one per round.
+proc group_middle {gate} {
+  set arrivals {}
+  foreach sink [register_sinks [[$gate findITerm GCLK] getNet]] {
+    lappend arrivals [late_arrival [lindex $sink 1]]
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
+set clk_gates [clock_gates clk]
+
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
 set delay_count 0
-set clk_gates [clock_gates clk]
 for {set round 1} {$round <= $::env(CTS_DELAY_ROUNDS)} {incr round} {
   set early_gates {}
   foreach gate $clk_gates {
@@ -284,6 +449,59 @@ for {set round 1} {$round <= $::env(CTS_DELAY_ROUNDS)} {incr round} {
 puts "Delay buffers ahead of clock gates: $delay_count"
 
 # ---------------------------------------------------------------------------
+# List banks
+# ---------------------------------------------------------------------------
+
+# The walk loop's budget allows 20 ps between the eight list banks' clocks.
+# Banks whose own buffers hang on different leaf nets arrive over 20 ps
+# apart. An early bank's buffer is made one size smaller in each round, until
+# every bank lies within CTS_BANK_TOLERANCE of the latest. A delay buffer in
+# front would add about 28 ps at SS, more than the spread to be closed, and
+# the rounds would chase the latest bank.
+set bank_sizes $::env(CTS_BANK_SIZES)
+set banks {}
+foreach entry $macro_buffers {
+  lassign $entry buffer macro
+  if {[string match *list_bank* $macro]} {
+    lappend banks $entry
+  }
+}
+set bank_steps 0
+for {set round 1} {$round <= [llength $bank_sizes]} {incr round} {
+  # Arrivals are read before any swap, since the banks share parent nets.
+  set latest 0
+  set arrivals {}
+  foreach entry $banks {
+    set arrival [late_arrival [get_pins [lindex $entry 1]/clk]]
+    lappend arrivals $arrival
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set early 0
+  foreach entry $banks arrival $arrivals {
+    lassign $entry buffer macro
+    if {$arrival >= $latest - $::env(CTS_BANK_TOLERANCE)} {
+      continue
+    }
+    set index [lsearch -exact $bank_sizes [[$buffer getMaster] getName]]
+    if {$index < 0 || $index == [llength $bank_sizes] - 1} {
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $bank_sizes [expr {$index + 1}]]]
+    incr early
+    incr bank_steps
+  }
+  puts "Bank round $round: $early list bank buffers made smaller, latest [format %.1f $latest] ps"
+  if {$early == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+foreach entry $banks {
+  lassign $entry buffer macro
+  puts [format "%s clock %.1f ps from %s" $macro [late_arrival [get_pins $macro/clk]] [[$buffer getMaster] getName]]
+}
+
+# ---------------------------------------------------------------------------
 # Constraints after the tree
 # ---------------------------------------------------------------------------
 
@@ -313,7 +531,7 @@ unset_dont_use $slvt_cells
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
-repair_hold
+repair_hold $::env(HOLD_MARGIN)
 
 detailed_placement
 check_placement -verbose
