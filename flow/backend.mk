@@ -5,18 +5,27 @@
 # Clock tree
 CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-CTS_CLUSTER_SIZE     = 20
-CTS_CLUSTER_DIAMETER = 40
+CTS_CLUSTER_SIZE     = 16
+CTS_CLUSTER_DIAMETER = 30
 CTS_MACRO_REACH      = 30
 CTS_MACRO_BUFFER     = BUFx8_ASAP7_75t_L
 CTS_MACRO_UPSIZE     = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 CTS_SMALL_GATE       = ICGx4_ASAP7_75t_L
-CTS_SMALL_GATE_SINKS = 16
+CTS_SMALL_GATE_SINKS = 12
+CTS_GATE_LEAF_SINKS  = 12
+CTS_LEAF_GROUP       = 8
+CTS_LEAF_BUFFER      = BUFx8_ASAP7_75t_L
 CTS_DELAY_BUFFER     = BUFx4_ASAP7_75t_L
 CTS_DELAY_ROUNDS     = 6
 CTS_DELAY_STEP       = 15
+CTS_BANK_TOLERANCE   = 8
+CTS_BANK_SIZES       = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+                       BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 SETUP_MARGIN         = 0
 HOLD_MARGIN          = 15
+ROUTE_SETUP_MARGIN   = 40
+ROUTE_HOLD_MARGIN    = 30
+ROUTE_SLEW_MARGIN    = 15
 HOLD_BUFFER_PERCENT  = 40
 DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
 
@@ -43,15 +52,18 @@ PIN_ACCESS_REACH     = 1.0
 
 # ECO
 ECO_BUILD            = $(BUILD)/eco
-ECO_EDITS            =
+ECO_SETUP_MARGIN     = 5
+
+# Sign-off and the own checks read the ECO's final views
+FINAL_BUILD          = $(ECO_BUILD)
 
 SDC_SHIFT ?= constraints/mre_shift.sdc
 
 BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_REACH CTS_MACRO_BUFFER \
-  CTS_MACRO_UPSIZE CTS_SMALL_GATE CTS_SMALL_GATE_SINKS CTS_DELAY_BUFFER CTS_DELAY_ROUNDS CTS_DELAY_STEP \
-  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
+  CTS_MACRO_UPSIZE CTS_SMALL_GATE CTS_SMALL_GATE_SINKS CTS_GATE_LEAF_SINKS CTS_LEAF_GROUP CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_DELAY_ROUNDS CTS_DELAY_STEP CTS_BANK_TOLERANCE CTS_BANK_SIZES \
+  SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
   ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
-  CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_EDITS
+  CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
 .PHONY: cts route finish eco check-skew check-vt rules-report checks-selftest
@@ -63,7 +75,7 @@ export SDC_SHIFT $(BACKEND_SETTINGS)
 cts: place
 	$(STAMP) cts --inputs $(BUILD)/3_2_place.odb $(SDC_FUNC) flow/cts.tcl flow/corners.tcl flow/padding.tcl flow/hold.tcl \
 	  --vars PLATFORM THREADS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_REACH CTS_MACRO_BUFFER \
-	    CTS_MACRO_UPSIZE CTS_SMALL_GATE CTS_SMALL_GATE_SINKS CTS_DELAY_BUFFER CTS_DELAY_ROUNDS CTS_DELAY_STEP \
+	    CTS_MACRO_UPSIZE CTS_SMALL_GATE CTS_SMALL_GATE_SINKS CTS_GATE_LEAF_SINKS CTS_LEAF_GROUP CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_DELAY_ROUNDS CTS_DELAY_STEP CTS_BANK_TOLERANCE CTS_BANK_SIZES \
 	    SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS \
 	  --outputs $(BUILD)/4_cts.odb -- \
 	  $(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
@@ -71,7 +83,7 @@ cts: place
 route: cts
 	$(STAMP) route --inputs $(BUILD)/4_cts.odb $(SDC_FUNC) flow/route.tcl flow/corners.tcl flow/padding.tcl flow/hold.tcl \
 	  --vars PLATFORM THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
-	    ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS \
+	    ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS \
 	  --outputs $(BUILD)/5_route.odb -- \
 	  $(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
 
@@ -82,66 +94,66 @@ finish: route
 	    $(BUILD)/6_final.gds -- \
 	  $(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
 
-# The ECO starts from the frozen final database and writes its own final
-# views under $(ECO_BUILD).
+# The ECO swaps cell flavours on the routed database against its extracted
+# parasitics and writes its own final views under $(ECO_BUILD). Sign-off and
+# the own checks read those.
 eco: finish
 	@mkdir -p $(ECO_BUILD)/logs
-	$(STAMP) eco --inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) flow/eco.tcl flow/corners.tcl flow/hold.tcl \
-	    flow/padding.tcl $(ECO_EDITS) \
-	  --vars PLATFORM THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
-	    DETAILED_ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS ECO_EDITS \
+	$(STAMP) eco --inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) flow/eco.tcl flow/corners.tcl \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN \
 	  --outputs $(ECO_BUILD)/5_route.odb -- \
 	  env ECO_SOURCE=$(BUILD) BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/5_route.log flow/eco.tcl
-	BUILD=$(ECO_BUILD) $(STAMP) finish --inputs $(ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl \
+	BUILD=$(ECO_BUILD) $(STAMP) finish --inputs $(ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py \
 	  --vars PLATFORM THREADS FILL_CELLS \
-	  --outputs $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds -- \
+	  --outputs $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef \
+	    $(ECO_BUILD)/6_final.gds -- \
 	  env BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/6_final.log flow/finish.tcl
 
 # ---------------------------------------------------------------------------
 # Layout checks
 # ---------------------------------------------------------------------------
 
-check-skew: finish
+check-skew: eco
 	@status=0; \
 	for mode in func shift; do \
-	  SKEW_MODE=$$mode $(OPENROAD) -log $(LOGS)/clock_skew_$$mode.log checks/clock_skew.tcl || status=1; \
+	  SKEW_MODE=$$mode BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/clock_skew_$$mode.log checks/clock_skew.tcl || status=1; \
 	done; \
-	cat $(BUILD)/reports/clock_skew_func.txt $(BUILD)/reports/clock_skew_shift.txt > $(BUILD)/reports/clock_skew.txt; \
+	cat $(FINAL_BUILD)/reports/clock_skew_func.txt $(FINAL_BUILD)/reports/clock_skew_shift.txt > $(FINAL_BUILD)/reports/clock_skew.txt; \
 	exit $$status
 
-check-vt: finish
-	python3 checks/vt_mix.py $(BUILD)/6_final.def $(SLVT_LIMIT) $(BUILD)/reports/vt_mix.txt
+check-vt: eco
+	python3 checks/vt_mix.py $(FINAL_BUILD)/6_final.def $(SLVT_LIMIT) $(FINAL_BUILD)/reports/vt_mix.txt
 
-rules-report: finish
-	$(OPENROAD) -log $(LOGS)/rules_report.log checks/rules_report.tcl
+rules-report: eco
+	BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/rules_report.log checks/rules_report.tcl
 
 # Each check must reject a broken copy of the final layout.
-checks-selftest: finish
-	@mkdir -p $(BUILD)/selftest
-	SELFTEST_CASE=rules $(OPENROAD) -log $(LOGS)/selftest_rules.log checks/selftest_inputs.tcl
-	SELFTEST_CASE=skew $(OPENROAD) -log $(LOGS)/selftest_skew.log checks/selftest_inputs.tcl
-	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/6_final.def > $(BUILD)/selftest/vt_broken.def
+checks-selftest: eco
+	@mkdir -p $(FINAL_BUILD)/selftest
+	SELFTEST_CASE=rules BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/selftest_rules.log checks/selftest_inputs.tcl
+	SELFTEST_CASE=skew BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/selftest_skew.log checks/selftest_inputs.tcl
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(FINAL_BUILD)/6_final.def > $(FINAL_BUILD)/selftest/vt_broken.def
 	@status=0; \
-	if RULES_DATABASE=$(BUILD)/selftest/rules_broken.odb RULES_REPORT=$(BUILD)/selftest/rules_report.txt \
-	    $(OPENROAD) -log $(LOGS)/selftest_rules_report.log checks/rules_report.tcl; then \
+	if RULES_DATABASE=$(FINAL_BUILD)/selftest/rules_broken.odb RULES_REPORT=$(FINAL_BUILD)/selftest/rules_report.txt \
+	    BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/selftest_rules_report.log checks/rules_report.tcl; then \
 	  echo "checks-selftest: rules_report passed a broken layout"; status=1; \
 	fi; \
 	for rule in "Clock trunk exceptions" "Padding exceptions" "Reserved track exceptions"; do \
-	  if ! grep -Eq "^$$rule: [1-9][0-9]*$$" $(BUILD)/selftest/rules_report.txt; then \
+	  if ! grep -Eq "^$$rule: [1-9][0-9]*$$" $(FINAL_BUILD)/selftest/rules_report.txt; then \
 	    echo "checks-selftest: rules_report missed the broken rule ($$rule)"; status=1; \
 	  fi; \
 	done; \
-	if SKEW_MODE=func SKEW_DATABASE=$(BUILD)/selftest/skew_broken.odb SKEW_SPEF=$(BUILD)/selftest/skew_broken.spef \
-	    SKEW_REPORT=$(BUILD)/selftest/clock_skew.txt \
-	    $(OPENROAD) -log $(LOGS)/selftest_clock_skew.log checks/clock_skew.tcl; then \
+	if SKEW_MODE=func SKEW_DATABASE=$(FINAL_BUILD)/selftest/skew_broken.odb SKEW_SPEF=$(FINAL_BUILD)/selftest/skew_broken.spef \
+	    SKEW_REPORT=$(FINAL_BUILD)/selftest/clock_skew.txt \
+	    BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/selftest_clock_skew.log checks/clock_skew.tcl; then \
 	  echo "checks-selftest: clock_skew passed a broken layout"; status=1; \
-	elif ! grep -q "skew .* over" $(BUILD)/selftest/clock_skew.txt; then \
+	elif ! grep -q "skew .* over" $(FINAL_BUILD)/selftest/clock_skew.txt; then \
 	  echo "checks-selftest: clock_skew failed without finding the broken skew"; status=1; \
 	fi; \
-	if python3 checks/vt_mix.py $(BUILD)/selftest/vt_broken.def $(SLVT_LIMIT) $(BUILD)/selftest/vt_mix.txt \
-	    > $(BUILD)/selftest/vt_mix.log 2>&1; then \
+	if python3 checks/vt_mix.py $(FINAL_BUILD)/selftest/vt_broken.def $(SLVT_LIMIT) $(FINAL_BUILD)/selftest/vt_mix.txt \
+	    > $(FINAL_BUILD)/selftest/vt_mix.log 2>&1; then \
 	  echo "checks-selftest: vt_mix passed a broken layout"; status=1; \
-	elif ! grep -q "VT-FAIL SLVT share" $(BUILD)/selftest/vt_mix.log $(BUILD)/selftest/vt_mix.txt; then \
+	elif ! grep -q "VT-FAIL SLVT share" $(FINAL_BUILD)/selftest/vt_mix.log $(FINAL_BUILD)/selftest/vt_mix.txt; then \
 	  echo "checks-selftest: vt_mix failed without finding the SLVT share"; status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "checks-selftest: every check rejected its broken input"; fi; \

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco.tcl : timing ECO on the frozen routed database
+# eco.tcl : Vt-swap timing ECO on the routed database
 # ---------------------------------------------------------------------------
 
 set source_build $::env(ECO_SOURCE)
@@ -14,109 +14,108 @@ foreach corner {slow fast typical} {
   read_spef -corner $corner $source_build/6_final.spef
 }
 
-source flow/hold.tcl
+# The repair asks for wire resistance even where every net is annotated.
 source $::env(PLATFORM)/setRC.tcl
-set_wire_rc -clock -layer M6
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-                   -clock  $::env(MIN_TRUNK_LAYER)-$::env(MAX_TRUNK_LAYER)
 
 set block [ord::get_db_block]
 
+file mkdir $build/reports
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 
 # ---------------------------------------------------------------------------
-# Edits
+# Swaps
 # ---------------------------------------------------------------------------
 
+# Only swaps between the L and SL flavours of a cell are made. They keep the
+# footprint and the pins, so the routing stands as it is and the extracted
+# parasitics stay exact. The first ECO (run 8) also buffered and resized,
+# sized its hold buffers on placement estimates, and lost 600 ps of setup.
+# repair_timing's own flavour swap stops with a crash in the global router's
+# callback on a database without global routes, so the swaps are made here:
+# every L cell on a path below the margin becomes SL, a round at a time.
 remove_fillers
 
-# Masters and places before the edits, to find what changed
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-global_route -start_incremental
-
-# Scripted changes of this ECO, if it has any
-if {$::env(ECO_EDITS) ne ""} {
-  source $::env(ECO_EDITS)
-}
-
-# The repair reads the extracted parasitics, and nets that it changes get
-# the placement estimate. Global-route parasitics are not used here: on the
-# routed run, repair_timing with them inside an incremental global route
-# stopped with GRT-0229.
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_iterations 300
-repair_hold
-
-# A swap between the L and SL flavours of one cell keeps its footprint and
-# pins, so it needs neither legalization nor new wires. On run 7 the repair
-# made 744 such swaps, and clearing their nets turned the ECO's detailed route
-# into a near-full route (14,348 violations after its first iteration).
-proc same_footprint {old new} {
-  regsub {_ASAP7_75t_S?L$} $old {} old
-  regsub {_ASAP7_75t_S?L$} $new {} new
-  return [expr {$old eq $new}]
-}
-
-# Cells that kept their master or swapped only its flavour are locked, so
-# that legalization moves only new and resized cells.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [same_footprint [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc fast_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} fast]} {
+    return ""
   }
-}
-source flow/padding.tcl
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# The router keeps old wires, so every net on a new, resized or moved cell is
-# cleared to be routed again; a flavour swap in place keeps its wires.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master x y
-    if {[same_footprint $master [[$inst getMaster] getName]] && [list $x $y] eq [$inst getLocation]} {
-      continue
-    }
+  set master [[ord::get_db] findMaster $fast]
+  if {$master eq "NULL" || [string match ICG* $name]} {
+    return ""
   }
+
+  # Clock tree cells keep their flavour, so that the tree stays as balanced.
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched $net 1
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return ""
     }
   }
+  return $master
 }
-foreach net [dict keys $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+proc point_instance {point} {
+  set cell [get_cells -quiet -of_objects [get_property $point pin]]
+  if {[llength $cell] == 0} {
+    return "NULL"
+  }
+  return [sta::sta_to_db_inst $cell]
+}
+
+set margin [expr {$::env(ECO_SETUP_MARGIN)}]
+set hold_before [sta::worst_slack_cmd min]
+set swapped {}
+for {set round 1} {$round <= 8} {incr round} {
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set inst [point_instance $point]
+      if {$inst ne "NULL" && [fast_master $inst] ne ""} {
+        dict set candidates $inst 1
+      }
+    }
+  }
+  puts "ECO round $round: [dict size $candidates] L cells on paths below $margin ps"
+  if {[dict size $candidates] == 0} {
+    break
+  }
+  foreach inst [dict keys $candidates] {
+    lappend swapped [list $inst [$inst getMaster]]
+    $inst swapMaster [fast_master $inst]
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
 
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+# A faster cell can break hold on a short path through it. Swaps on paths
+# that now miss hold are taken back.
+set hold_after [sta::worst_slack_cmd min]
+if {$hold_after < 0 && $hold_after < $hold_before} {
+  set undo [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set inst [point_instance $point]
+      if {$inst ne "NULL"} {
+        dict set undo $inst 1
+      }
+    }
+  }
+  set kept {}
+  foreach entry $swapped {
+    lassign $entry inst master
+    if {[dict exists $undo $inst]} {
+      $inst swapMaster $master
+    } else {
+      lappend kept $entry
+    }
+  }
+  puts "ECO swaps taken back for hold: [expr {[llength $swapped] - [llength $kept]}]"
+  set swapped $kept
+}
+puts "ECO flavour swaps: [llength $swapped]"
 
-# ---------------------------------------------------------------------------
-# Detailed route
-# ---------------------------------------------------------------------------
-
-file mkdir $build/reports
-detailed_route \
-  -output_drc           $build/reports/route_drc.rpt \
-  -droute_end_iter      $::env(DETAILED_ROUTE_ITERATIONS) \
-  -verbose 1
-check_antennas -report_file $build/reports/antenna.txt
-
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 write_db $build/5_route.odb

@@ -5,7 +5,7 @@
 # The list banks' address and enable nets close the one-cycle walk loop. They
 # are held while hold is repaired, so that the delay for the banks' 50 ps hold
 # lands on the register branches ahead of the address select.
-proc repair_hold {} {
+proc repair_hold {margin} {
   set loop_nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock] || ![string match *list_bank* [$inst getName]]} {
@@ -34,7 +34,7 @@ proc repair_hold {} {
   # slack, against which the repair judges every buffer it adds.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use $hold_cells

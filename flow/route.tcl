@@ -79,20 +79,24 @@ proc legalize_routed {name} {
   report_worst_slack -min
 }
 
-repair_design
+# Slew and setup are repaired with margins for the step from global-route
+# estimates to extracted parasitics. Run 10 read -3.3 ps at global route and
+# -39.5 ps once extracted, with 124 slew misses that global route did not
+# show.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 legalize_routed repair_design
 
 # LVT first, SLVT only for what LVT could not close
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_iterations 300 -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -max_iterations 300 -skip_last_gasp
 unset_dont_use $slvt_cells
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_iterations 300
-repair_hold
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -max_iterations 300
+repair_hold $::env(ROUTE_HOLD_MARGIN)
 
 # Hold buffers on long nets break the slew limit, so slew is repaired again.
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 legalize_routed repair_timing
 report_tns
 
