@@ -105,6 +105,9 @@ include flow/backend.mk
 # Four-state and scan-shift simulations
 include tests/sim.mk
 
+# Hand-off views and their check
+include flow/handoff.mk
+
 # ---------------------------------------------------------------------------
 # Test command and sign-off
 # ---------------------------------------------------------------------------
@@ -117,16 +120,16 @@ ci:
 # Own checks that signoff does not make, on the final layout. Every check
 # runs (make -k), and the target fails if any of them failed.
 OWN_CHECKS = check-skew check-vt rules-report checks-selftest check-fourstate check-fourstate-selftest \
-             check-scan-shift check-scan-shift-selftest
+             check-scan-shift check-scan-shift-selftest check-views check-views-selftest
 
-signoff-checks: finish
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) SCAN_NETLIST=$(BUILD)/6_final.v
+signoff-checks: eco
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_BUILD)/6_final.v
 
 # The whole sign-off run, then the own checks; both always run, and the target
 # fails if either failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: finish
+signoff: eco
 	@status=0; \
-	signoff run signoff/mre.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/mre.toml -D final=$(FINAL_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
