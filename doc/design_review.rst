@@ -12,7 +12,10 @@ the MRE specification. Rows R19 to R23 were found by a second reading of the
 plan, and all five were fixed in the design before the RTL was written. Rows
 R24 to R26 are weaknesses of the built design, each either accepted with a
 reason or left open. Rows R27 and R28 were found in the layout runs, and
-their fixes change the floorplan and power grid of the plan.
+their fixes change the floorplan and power grid of the plan. Rows R29 to R34
+come from a review of two later changes, the bound on the wait of an APB
+list-bank or next-hop access and the standby register behind the switch
+register, and the second change fixes row R24.
 
 Bench runs are named by their plusarg (``+test=NAME``). The findings are
 listed below.
@@ -202,12 +205,12 @@ listed below.
        the switch register, so the walk reads a node about every second
        cycle (60 copies in 119 cycles).
      - minor
-     - Accepted. Lists of two or more nodes keep one copy per cycle, the
-       throughput target is set on many flows with lists of 2 to 16 nodes,
-       and a second waiting register would add a source to the address
-       select inside the walk loop.
-     - ``+test=workload``, one-branch lists back to back, and
-       ``FIGURE copies_per_kcycle``
+     - Fixed in the design. A standby register behind the switch register
+       holds the next context of the flow and feeds only the switch
+       register, so the stream is read at one node per cycle with no new
+       source at the address select (rows R31 to R34).
+     - ``+test=workload``, one-branch lists back to back, before the fix.
+       The rate with the standby register is not covered.
    * - R25
      - The node that meets the walk limit parks for lack of an output slot
        while its port has no credit. The context resumes only when that port
@@ -247,3 +250,104 @@ listed below.
        each net (5,236 removed, 18,683 left); overflow after two iterations
        fell from 43,553 to 40,186 with the plan's pins.
      - ``signoff`` grid and ir checks of the routed run
+   * - R29
+     - An APB next-hop read while a CPU copy is queued at every edge and
+       walks of multi-node lists are in flight. The synchronized request
+       rises at edge s, and the table access asks for its gap from s + 1. A
+       CPU gap at s + 1 makes s + 2 refuse the gap, because the node
+       register holds a node that is not last. Edge s + 2 then makes no gap,
+       so s + 3 allows one, and the CPU copy and the APB access share it.
+       With the output FIFO full no CPU gap is made, and the access takes
+       s + 2 alone. The next-hop table is read at s + 5 at the latest and
+       the acknowledge rises by s + 6, within the 3 + 6 ``clk`` cycles of
+       the stated bound. Held.
+     - none
+     - No change. The walker refuses a gap only at the edge after a gap and
+       never for want of an output slot. The edges inside the table access
+       unit (gap request one edge after the synchronized request,
+       acknowledge at the capture edge) are taken from the MRE
+       specification, sections 6.3 and 8, and were not checked against its
+       RTL.
+     - not covered
+   * - R30
+     - ``rst_n`` falls while a list-bank write waits for its gap. The
+       acknowledge stays low, so S never comes, and the transfer ends with
+       ``apb_pslverr`` once ``STATUS`` bit 0 is set, as in row R9.
+       ``apb_rst_n`` falls while the acknowledge is high. The request
+       clears at the second ``apb_clk`` edge of the reset, the ``clk`` side
+       lowers the acknowledge a few ``clk`` cycles later, and the
+       synchronized acknowledge is low before the minimum reset of 4
+       ``apb_clk`` cycles ends, so the first access after the reset does
+       not wait for it. Held.
+     - none
+     - No change. The bound is stated through S and applies outside a
+       reset, as the paragraph that defines S says.
+     - not covered
+   * - R31
+     - A stream of one-node lists of one flow, with contexts c0 to c3
+       waiting and ample credit. Edge 1 reads c0 and loads c1 into the
+       standby register with leader c0, and the switch register stays
+       empty. Edge 2 reads nothing, moves c1 into the switch register as
+       the follower of c0 and loads c2 behind it. From edge 3 on, c1, c2
+       and c3 are read at one per edge, c1 while the last node of c0 is in
+       the node register and the others while their leader's last node is
+       on the read data, and each copy is committed once in descriptor
+       order. With descriptors arriving one per cycle the walk settles at
+       one read per edge after two empty edges. Held.
+     - none
+     - No change.
+     - not covered
+   * - R32
+     - The same stream with c1 on the read data, c0 in the node register,
+       c2 in the switch register (leader c1) and c3 in the standby
+       register. If c0 parks, c1 is discarded, nothing is read, and c2 and
+       c3 are dropped together and return unchanged. A walk-limit stop of
+       c0 gives the same discard and drop with its walk-limit copy. A gap
+       at that edge keeps both registers, and c2 is read at the next edge
+       from c1's last flag in the node register. After two gaps in a row c1
+       has ended, the follower flag of c2 is cleared, and c2 is read as a
+       free context. A park that discards the leader of the standby context
+       while the switch register holds no follower leaves the standby
+       context, which is dropped one edge after it moves up because its
+       leader is no longer walking. A ``clk`` reset clears the standby valid
+       flag, and the standby data is used only under it. No context started
+       ahead of an unfinished older context of its flow except as a
+       permitted follower, and no copy was lost or repeated. Held.
+     - none
+     - No change.
+     - not covered
+   * - R33
+     - Contexts a and b of one flow and c of another, one node each, in the
+       age order a, b, c. Edge 1 reads a, loads c into the switch register
+       as the oldest eligible context and b into the standby register with
+       leader a. Edge 2 is a gap for a CPU copy. Edge 3 commits the last
+       node of a and reads c, and b moves into the switch register marked
+       as a follower of a, which ends at that same edge. At edge 4 a is no
+       longer walking, so b is dropped and nothing is read. Edge 5 loads b
+       into the switch register again and edge 6 reads it. Before the change b was read at edge 4,
+       because a scheduler choice whose leader ends at the load edge is
+       loaded as a free context. Two copy slots are lost after such a gap
+       in mixed traffic. No copy is lost or repeated.
+     - minor
+     - Fixed in the design. When the standby context moves into the switch
+       register, the follower flag is set only if its leader does not end at
+       that edge, as for the scheduler's choice (MRE specification, section
+       6.4). The end flag comes from registers, so the walk loop is not
+       lengthened.
+     - not covered
+   * - R34
+     - The walk loop with the standby register. The walker's address
+       select keeps its four sources (APB address, next pointer of N,
+       switch register, next pointer of R). The standby register feeds only
+       the data select of the switch register, and the choice among the
+       standby context, the scheduler's choice and a new context uses the
+       registered drop flag and other register outputs. The loop reaches
+       only the release of the switch register, which enables both
+       registers, so no source and no logic level are added between the
+       read data and the bank pins. The release now enables about 45 flops
+       instead of about 23. Held.
+     - none
+     - No change. The release branch ends at register enables outside the
+       budget of the MRE specification, section 16.2, and the placed timing
+       of the walk loop should report it with the added load.
+     - not covered

@@ -324,10 +324,19 @@ Outside a reset, a clk-domain access raises its request at the edge that
 samples the setup phase, so its first access cycle is always a wait state. If S is the
 ``apb_clk`` edge at which the output of the acknowledge synchronizer rises,
 the request falls at S + 1, ``apb_pready`` is high from S + 2 and the
-transfer completes at S + 3. The number of wait states before S depends on
-the phase of the clocks and on the traffic, because the access waits for its
-gap. A further clk-domain access raises its request only once the
-synchronized acknowledge is low again.
+transfer completes at S + 3. A further clk-domain access raises its request
+only once the synchronized acknowledge is low again.
+
+The wait before S is bounded for every clk-domain access and under any
+traffic, including a sustained stream of CPU copies, walks in flight and a
+full output FIFO. The acknowledge rises at most 9 ``clk`` cycles after the
+``apb_clk`` edge that raises the request. Up to 3 of them pass in the request
+synchronizer and up to 6 in the access itself, of which one is a gap refused
+while a walk holds its position (MRE specification, section 6.3). S is at the
+latest the third ``apb_clk`` edge after the acknowledge rises. At the nominal
+clocks the synchronized acknowledge of a previous access is low again before
+the next setup phase, so a clk-domain access completes at most 9 ``clk``
+cycles plus 6 ``apb_clk`` cycles after the edge that samples its setup phase.
 
 While ``STATUS`` bit 0 is 1, a commit, a word-0 read or a ``FENCE`` access
 ends with an error and has no effect, and a failed commit does not stage its

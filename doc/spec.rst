@@ -362,35 +362,41 @@ unchanged and eligible, and a resumed context reads its parked node again.
 ~~~~~~~~
 
 A gap is an edge at which the walk reads nothing. Gaps are made for a queued
-CPU copy, when an output slot is free, for a waiting next-hop access from APB
-and for a waiting list-bank access from APB. The CPU queue has strict priority
-over the APB accesses. A gap needs no park and costs exactly one copy slot.
-The empty slot travels down the pipeline and carries the CPU copy, which
-reserves an output slot, or gives the next-hop table a free edge two edges
-later. A list-bank access takes the banks at the gap edge itself. One gap can
-carry a CPU copy together with an APB list-bank or next-hop access. The switch
-register is not replaced at a gap edge, and after the gap the walk resumes
-from the source that the gap displaced.
+CPU copy when an output slot is free, and for a waiting list-bank or next-hop
+access from APB. A gap needs no park and costs exactly one copy slot. The
+empty slot travels down the pipeline and carries the CPU copy, which reserves
+an output slot, or gives the next-hop table a free edge two edges later. A
+list-bank access takes the banks at the gap edge itself. The switch register
+is not replaced at a gap edge, and after the gap the walk resumes from the
+source that the gap displaced.
+
+A waiting CPU copy and a waiting APB access share one gap, so neither waits
+for the other. An APB access needs no output slot and gets its gap even while
+the output FIFO is full.
 
 No gap is made at the edge after a gap while the node register holds a valid
-node that is not a last node, because the walk position would then be lost. A
-gap for a CPU copy needs one free output slot. If a node is committed at the
+node that is not a last node, because the walk position would then be lost.
+The edge after a refused one always allows a gap. A waiting APB access
+therefore loses at most one edge, whatever the lookups, walks and CPU copies
+do. The table access asks for its gap one edge after the synchronized request
+rises, so the list bank is accessed at the second or third edge after that
+rise and the next-hop table two edges after its gap. The resulting bound at
+the APB port is given in the MRE ports and registers document, section 6.1.
+
+A gap for a CPU copy needs one free output slot. If a node is committed at the
 same edge while only one slot is free, that node parks, so that the CPU queue
-keeps its strict priority.
+keeps its priority over the walk.
 
-Note that the strict priority gives an APB list-bank or next-hop access no
-bound on its wait. A sustained stream of lookup misses keeps the CPU queue
-occupied, and the APB access then waits until the stream ends.
-
-6.4 Switch register and scheduler
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+6.4 Switch and standby registers and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The switch register holds the next context to walk. The scheduler fills it
 with the oldest eligible context, where age is the order of descriptors. A
 context is eligible when all of the following hold:
 
 * it holds a walk that has not ended,
-* it is neither the context of R or N nor already in the switch register,
+* it is neither the context of R or N nor already in the switch or standby
+  register,
 * every older context of its flow has ended,
 * if it has a parked node, that node's port has credit.
 
@@ -406,21 +412,38 @@ follower is used when its leader's last node is on the read data or in the
 node register and no park or walk-limit stop occurs. It is dropped, and the
 switch register is filled again, at any park or walk-limit stop, or when its
 leader is no longer walking. A dropped follower returns to the waiting
-contexts unchanged. Only one follower can wait in the switch register, which
-limits back-to-back one-node lists of one flow (section 17).
+contexts unchanged.
+
+The standby register holds one more context behind the switch register. It
+is loaded at every edge at which the switch register may change (listed
+below). It then takes the direct successor of the youngest context in the two
+registers, which is the next context of that context's flow, but only when no
+eligible context is older than that successor. The context that it follows is
+its leader. At the next such edge the standby context moves into the switch
+register and is a follower of its leader under the rules above. If its
+leader ends at that edge, it enters as a free context instead, as a context
+chosen by the scheduler does. When the
+switch register's follower is dropped, the standby context is dropped with it
+and returns to the waiting contexts unchanged. The standby register feeds only
+the switch register, never the bank address. With both registers a stream of
+one-node lists of one flow is read at one node per cycle.
 
 The switch register changes only at an edge at which it is used (a last flag,
 a park, a resume after a gap or an idle walker), at an edge at which its
-follower is dropped, or while it is empty. A new context from edge 3 loads it
-directly only when all of the following hold at that edge:
+follower is dropped, or while it is empty. It then loads the standby context
+if the standby register holds one that is not dropped at that edge, and
+otherwise the scheduler's choice. A new context from edge 3 loads it directly
+only when all of the following hold at that edge:
 
 * the switch register is empty, or is used or dropped at that edge,
+* the standby register is empty, or is dropped at that edge,
 * no existing context is eligible,
 * the new context has no unfinished older context of its flow.
 
 Otherwise the scheduler picks the new context one cycle later. The first copy
 of a descriptor on an idle engine still leaves at edge 9. The choice of the
-next context and ``copy_ready`` stay out of the walk loop.
+next context, the choice of the successor and ``copy_ready`` stay out of the
+walk loop.
 
 6.5 Walk fence
 ~~~~~~~~~~~~~~
@@ -727,6 +750,12 @@ corner. The hold delay is placed on the register branches (switch register,
 node register, APB address) ahead of the address select, where the loop does
 not pass.
 
+The standby register adds no source to the address select. The loop reaches
+it only through the release of the switch register, which sets the load
+enables of both registers. The choice between the standby context and the
+scheduler's choice is made from registers alone, so the loop ends at those
+enables and reaches no data select.
+
 16.3 Scan chains
 ~~~~~~~~~~~~~~~~
 
@@ -811,15 +840,7 @@ comparator input. The copies add 240 flops and no edge of latency.
 17 Known limitations
 --------------------
 
-The built design has the two limitations below.
-
-Only one follower can wait in the switch register. A stream of one-node lists
-of one flow therefore runs at about one copy per two cycles, and 60 copies in
-119 cycles were measured on the RTL. Lists of two or more nodes of one flow
-run at one copy per cycle. The throughput target is set on many flows with
-lists of 2 to 16 nodes and is not affected. A second waiting register would
-add a source to the address select inside the walk loop, so the limit is
-accepted.
+The built design has the limitation below.
 
 A node that meets the walk limit and parks for lack of an output slot resumes
 only when the port of the parked node has credit, although the walk-limit

@@ -92,6 +92,7 @@ module mre #(
 
   logic [31:0]                                 port_credit_next;
   logic                                        switch_release;
+  logic                                        switch_drop;
   logic                                        switch_valid;
   logic [CONTEXT_BITS-1:0]                     switch_context;
   logic [10:0]                                 switch_pointer;
@@ -341,6 +342,7 @@ module mre #(
     .start_context    (stage_context),
     .start_head       (stage_head),
     .switch_release   (switch_release),
+    .switch_drop      (switch_drop),
     .switch_valid     (switch_valid),
     .switch_context   (switch_context),
     .switch_pointer   (switch_pointer),
@@ -360,6 +362,7 @@ module mre #(
     .switch_follow      (switch_follow),
     .switch_leader      (switch_leader),
     .switch_release     (switch_release),
+    .switch_drop        (switch_drop),
     .port_credit_next   (port_credit_next),
     .slot_free          (slot_free),
     .two_slots_free     (two_slots_free),

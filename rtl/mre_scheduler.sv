@@ -37,6 +37,7 @@ module mre_scheduler #(
   input  logic [10:0]                                 start_head,
 
   input  logic                                        switch_release,
+  input  logic                                        switch_drop,
   output logic                                        switch_valid,
   output logic [CONTEXT_BITS-1:0]                     switch_context,
   output logic [10:0]                                 switch_pointer,
@@ -96,16 +97,25 @@ module mre_scheduler #(
   // Eligible contexts
   // ===========================================================================
 
+  logic                     standby_valid;
+  logic [CONTEXT_BITS-1:0]  standby_context;
+  logic [10:0]              standby_pointer;
+  logic [CONTEXT_BITS-1:0]  standby_leader;
+
   logic [WALK_CONTEXTS-1:0] in_read;
   logic [WALK_CONTEXTS-1:0] in_node;
   logic [WALK_CONTEXTS-1:0] in_switch;
+  logic [WALK_CONTEXTS-1:0] in_standby;
+  logic [WALK_CONTEXTS-1:0] youngest_waiting;
   logic [WALK_CONTEXTS-1:0] node_ending;
   logic [WALK_CONTEXTS-1:0] candidate;
   logic [WALK_CONTEXTS-1:0] free;
   logic [WALK_CONTEXTS-1:0] follow_read;
   logic [WALK_CONTEXTS-1:0] follow_node;
+  logic [WALK_CONTEXTS-1:0] follow_waiting;
   logic [WALK_CONTEXTS-1:0] eligible;
   logic [WALK_CONTEXTS-1:0] pick;
+  logic [WALK_CONTEXTS-1:0] standby_pick;
 
   for (genvar slot = 0; slot < WALK_CONTEXTS; slot++) begin : g_eligible
     logic [WALK_CONTEXTS-1:0] remaining;
@@ -114,9 +124,10 @@ module mre_scheduler #(
     assign in_read[slot]     = read_valid & (read_context == CONTEXT_BITS'(slot));
     assign in_node[slot]     = node_valid & (node_context == CONTEXT_BITS'(slot));
     assign in_switch[slot]   = switch_valid & (switch_context == CONTEXT_BITS'(slot));
+    assign in_standby[slot]  = standby_valid & (standby_context == CONTEXT_BITS'(slot));
     assign node_ending[slot] = in_node[slot] & node_last;
 
-    assign candidate[slot] = context_active[slot] & ~in_read[slot] & ~in_node[slot] & ~in_switch[slot]
+    assign candidate[slot] = context_active[slot] & ~in_read[slot] & ~in_node[slot] & ~in_switch[slot] & ~in_standby[slot]
                            & (~context_parked[slot] | port_credit[context_port[slot]]);
 
     // A context whose last node sits in the node register ends at this edge unless it parks.
@@ -128,12 +139,19 @@ module mre_scheduler #(
     assign follow_node[slot] = candidate[slot] & node_valid & (context_wait[slot] == in_node);
     assign eligible[slot]    = free[slot] | follow_read[slot] | follow_node[slot];
 
+    // Every context that waits for the youngest waiting one is of its flow and younger, and
+    // the oldest of them is its direct successor
+    assign follow_waiting[slot] = candidate[slot] & |(context_wait[slot] & youngest_waiting);
+
     for (genvar other = 0; other < WALK_CONTEXTS; other++) begin : g_column
       assign older_others[other] = context_older[other][slot];
     end
 
-    assign pick[slot] = eligible[slot] & ~|(eligible & older_others);
+    assign pick[slot]         = eligible[slot] & ~|(eligible & older_others);
+    assign standby_pick[slot] = follow_waiting[slot] & ~|((eligible | follow_waiting) & older_others);
   end
+
+  assign youngest_waiting = standby_valid ? in_standby : in_switch;
 
   // ===========================================================================
   // Choice
@@ -145,19 +163,28 @@ module mre_scheduler #(
   logic                    choice_follow;
   logic [CONTEXT_BITS-1:0] choice_leader;
   logic                    choice_leader_ends;
+  logic                    successor_valid;
+  logic [CONTEXT_BITS-1:0] successor_context;
+  logic [10:0]             successor_pointer;
+  logic                    standby_take;
+  logic                    standby_leader_ends;
   logic                    switch_open;
-  logic                    load_choice;
-  logic                    load_start;
+  logic                    start_direct;
   logic                    leader_ends;
 
-  assign choice_valid = |eligible;
+  assign choice_valid    = |eligible;
+  assign successor_valid = |standby_pick;
 
   always_comb begin
-    choice_context = '0;
-    choice_pointer = '0;
+    choice_context    = '0;
+    choice_pointer    = '0;
+    successor_context = '0;
+    successor_pointer = '0;
     for (int slot = 0; slot < WALK_CONTEXTS; slot++) begin
-      choice_context = choice_context | (pick[slot] ? CONTEXT_BITS'(slot) : '0);
-      choice_pointer = choice_pointer | (pick[slot] ? context_pointer[slot] : 11'd0);
+      choice_context    = choice_context | (pick[slot] ? CONTEXT_BITS'(slot) : '0);
+      choice_pointer    = choice_pointer | (pick[slot] ? context_pointer[slot] : 11'd0);
+      successor_context = successor_context | (standby_pick[slot] ? CONTEXT_BITS'(slot) : '0);
+      successor_pointer = successor_pointer | (standby_pick[slot] ? context_pointer[slot] : 11'd0);
     end
   end
 
@@ -169,35 +196,70 @@ module mre_scheduler #(
   // Switch register
   // ===========================================================================
 
-  assign switch_open = ~switch_valid | switch_release;
-  assign load_choice = switch_open & choice_valid;
-  assign load_start  = switch_open & ~choice_valid & start_valid & ~start_waits;
-  assign leader_ends = end_valid & (end_context == switch_leader);
+  // Only switch_open comes from the walk loop. The choice among standby, scheduler and start
+  // uses registers alone, so the loop reaches the enables of the two registers and no data select.
+  assign standby_take = standby_valid & ~switch_drop;
+  assign switch_open  = ~switch_valid | switch_release;
+  assign start_direct = ~standby_take & ~choice_valid & start_valid & ~start_waits;
+  assign leader_ends  = end_valid & (end_context == switch_leader);
+
+  // A standby context whose leader ends at this edge enters as a free context, not a follower
+  assign standby_leader_ends = end_valid & (end_context == standby_leader);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       switch_valid  <= 1'b0;
       switch_follow <= 1'b0;
-    end else begin
-      if (switch_open) begin
-        switch_valid <= load_choice | load_start;
+    end else if (switch_open) begin
+      switch_valid <= standby_take | choice_valid | start_direct;
+      if (standby_take) begin
+        switch_follow <= ~standby_leader_ends;
+      end else begin
+        switch_follow <= choice_valid & choice_follow & ~choice_leader_ends;
       end
-      if (load_choice) begin
-        switch_follow <= choice_follow & ~choice_leader_ends;
-      end else if (load_start | leader_ends) begin
-        switch_follow <= 1'b0;
-      end
+    end else if (leader_ends) begin
+      switch_follow <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_choice) begin
-      switch_context <= choice_context;
-      switch_pointer <= choice_pointer;
-      switch_leader  <= choice_leader;
-    end else if (load_start) begin
-      switch_context <= start_context;
-      switch_pointer <= start_head;
+    if (switch_open) begin
+      if (standby_take) begin
+        switch_context <= standby_context;
+        switch_pointer <= standby_pointer;
+        switch_leader  <= standby_leader;
+      end else if (choice_valid) begin
+        switch_context <= choice_context;
+        switch_pointer <= choice_pointer;
+        switch_leader  <= choice_leader;
+      end else if (start_direct) begin
+        switch_context <= start_context;
+        switch_pointer <= start_head;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Standby register
+  // ===========================================================================
+
+  // The standby register loads with the switch register's enable and feeds only the switch
+  // register. It takes the direct successor of the youngest context in the two registers.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      standby_valid <= 1'b0;
+    end else if (switch_drop) begin
+      standby_valid <= 1'b0;
+    end else if (switch_open) begin
+      standby_valid <= successor_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (switch_open) begin
+      standby_context <= successor_context;
+      standby_pointer <= successor_pointer;
+      standby_leader  <= standby_valid ? standby_context : switch_context;
     end
   end
 

@@ -16,6 +16,7 @@ module mre_walker #(
   input  logic                     switch_follow,
   input  logic [CONTEXT_BITS-1:0]  switch_leader,
   output logic                     switch_release,
+  output logic                     switch_drop,
 
   input  logic [31:0]              port_credit_next,
   input  logic                     slot_free,
@@ -79,7 +80,6 @@ module mre_walker #(
   logic             leader_last_seen;
   logic             leader_walking;
   logic             switch_ready;
-  logic             switch_drop;
   logic             continue_read;
   logic             continue_node;
   logic             from_read;
