@@ -15,6 +15,7 @@ from mre_model import (LIST_NODES, NEXT_HOP_ENTRIES, ROUTE_ENTRIES, TABLE_NEXT_H
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 END = 0xFFFF
 ALL_PORTS = list(range(32))
+MISS_STREAM = 2400
 
 
 # ---------------------------------------------------------------------------
@@ -243,6 +244,11 @@ def build_flow_order(case):
     case.write(2, 0, index0, route_entry(moved, second, 1, world.rng.getrandbits(39)))
     case.parameters = [stalled]
 
+    # one flow of one-node lists, back to back
+    lone = world.add_flow(world.add_tunnel(world.add_list([13])[0]))
+    for _ in range(200):
+        case.send(4, lone)
+
 
 def build_cpu_copies(case):
     world, rng = case.world, case.rng
@@ -291,6 +297,13 @@ def build_cpu_copies(case):
         case.send(2, rng.choice(long_flows))
     for _ in range(80):
         case.send(3, rng.choice(misses))
+
+    # a CPU copy from every descriptor, for table accesses to wait behind
+    for _ in range(MISS_STREAM):
+        if rng.random() < 0.1:
+            case.send(4, rng.choice(hits + misses), ttl=rng.randrange(2))
+        else:
+            case.send(4, rng.choice(misses))
 
 
 def build_table_access(case):

@@ -101,6 +101,14 @@ def test_walk_copy_bits():
     assert copy_port(result.copies[1]) == 30
 
 
+def test_one_node_list():
+    tables, key, pointers = one_list_world([9])
+    result = outcome(tables, descriptor_for(key))
+    assert result.cpu is None
+    assert result.nodes == (pointers[0],)
+    assert [copy_port(copy) for copy in result.copies] == [9]
+
+
 def test_cpu_outcomes():
     tables, key, _ = one_list_world([4])
     for ttl in (0, 1):

@@ -12,7 +12,7 @@ module mre_tb;
 
   localparam int          LOAD_MAX         = 4096;
   localparam int          WRITE_MAX        = 256;
-  localparam int          DESCRIPTOR_MAX   = 2048;
+  localparam int          DESCRIPTOR_MAX   = 4096;
   localparam int          OUTCOME_MAX      = 4096;
   localparam int          COPY_MAX         = 16384;
   localparam int          GROUP_MAX        = 16;
@@ -22,6 +22,9 @@ module mre_tb;
   localparam int          END_MARK         = 'hFFFF;
   localparam int          APB_WAIT_LIMIT   = 400;
   localparam int          RESUME_LIMIT     = 20;
+  localparam int          RATE_SKIP        = 20;
+  localparam int          RATE_COPIES      = 120;
+  localparam int          WAIT_ROUNDS      = 3;
   localparam int          CORE_RESET_CLK   = 64;
   localparam int          CORE_RESET_APB   = 6;
   localparam int          APB_RESET_APB    = 4;
@@ -31,6 +34,10 @@ module mre_tb;
   localparam logic [15:0] ADDRESS_ID       = 16'h0000;
   localparam logic [15:0] ADDRESS_STATUS   = 16'h0004;
   localparam logic [15:0] ADDRESS_FENCE    = 16'h0008;
+
+  // MRE specification, section 6.3, and MRE ports and registers, section 6.1:
+  // 9 clk cycles plus 6 apb_clk cycles at the nominal clocks
+  localparam real         TABLE_WAIT_BOUND_NS = 9 * 1.0 + 6 * 10.0;
 
   typedef enum int {APB_OKAY, APB_ERROR, APB_ABORTED} apb_status_t;
 
@@ -183,6 +190,14 @@ module mre_tb;
   int latency_mark  = -1;
   int latency_copy  = -1;
   int resume_worst  = 0;
+  int rate_copies   = -1;
+  int rate_first    = -1;
+  int rate_last     = -1;
+
+  bit  wait_watch      = 1'b0;
+  int  wait_count      = 0;
+  real wait_worst_ns   = 0.0;
+  real access_start_ns = 0.0;
 
   // -------------------------------------------------------------------------
   // Driver state
@@ -509,6 +524,11 @@ module mre_tb;
       check_walk_copy(d, copy);
       walk_copy_count++;
       if (cycle >= window_start && cycle < window_end) window_walk++;
+      if (rate_copies >= 0) begin
+        rate_copies++;
+        if (rate_copies == RATE_SKIP) rate_first = cycle;
+        if (rate_copies == RATE_SKIP + RATE_COPIES) rate_last = cycle;
+      end
       port = int'(copy[160:156]);
       port_copies[port]++;
       taken[port]++;
@@ -598,7 +618,24 @@ module mre_tb;
       if (apb_psel && apb_penable && apb_pready && apb_pwrite && apb_prdata != 32'd0)
         fail("apb_prdata not 0 at a write completion");
     end
+
+    // list and next-hop access waits
+    // A wait runs from the edge that samples the setup phase, where the
+    // access phase starts, to the edge that samples apb_pready high, so an
+    // access with no wait state counts one apb_clk period.
+    if (apb_psel && !apb_penable) access_start_ns = $realtime;
+    if (wait_watch && apb_psel && apb_penable && apb_pready && list_or_hop(apb_paddr)) begin
+      if ($realtime - access_start_ns > wait_worst_ns) wait_worst_ns = $realtime - access_start_ns;
+      wait_count++;
+      if ($realtime - access_start_ns > TABLE_WAIT_BOUND_NS)
+        fail($sformatf("access to %04x completes %0.1f ns after its setup phase, bound %0.1f ns", apb_paddr,
+                       $realtime - access_start_ns, TABLE_WAIT_BOUND_NS));
+    end
   end
+
+  function automatic bit list_or_hop(input logic [15:0] address);
+    return address[15:14] == 2'b10 || address[15:11] == 5'b01100;
+  endfunction
 
   // -------------------------------------------------------------------------
   // Descriptor, copy_ready, credit, metadata and scan drivers
@@ -1147,6 +1184,23 @@ module mre_tb;
     wait_group_done(group, 4000, {label, " not finished"});
   endtask
 
+  // The rate is taken between the copies that follow the first RATE_SKIP,
+  // and must reach 0.99 copies per cycle.
+  task automatic check_single_node_rate(input int group);
+    int span;
+
+    rate_copies = 0;
+    queue_group(group);
+    wait (rate_last >= 0);
+    rate_copies = -1;
+    span = rate_last - rate_first;
+    $display("one flow of one-node lists: %0d copies in %0d cycles", RATE_COPIES, span);
+    $display("FIGURE single_node_rate_pct %0d", RATE_COPIES * 100 / span);
+    if (RATE_COPIES * 100 < 99 * span)
+      fail($sformatf("one flow of one-node lists sends %0d copies in %0d cycles", RATE_COPIES, span));
+    wait_group_done(group, 4000, "one flow of one-node lists not finished");
+  endtask
+
   // -------------------------------------------------------------------------
   // Run: backpressure
   // -------------------------------------------------------------------------
@@ -1264,6 +1318,12 @@ module mre_tb;
              walk_copy_count - during, stalled);
 
     peer_owed[stalled] += 40;
+    drain(10000);
+
+    // one flow of one-node lists, with credit on every port
+    for (int p = 0; p < PORTS; p++) peer_owed[p] += 200;
+    wait_credits_sent();
+    check_single_node_rate(4);
   endtask
 
   // -------------------------------------------------------------------------
@@ -1309,6 +1369,45 @@ module mre_tb;
     if (window_cpu == 0) fail("no CPU copy in the throughput window");
     if (slots - window_walk > window_cpu + 1)
       fail($sformatf("%0d copy slots lost for %0d CPU copies", slots - window_walk, window_cpu));
+    drain(20000);
+
+    // list and next-hop accesses behind a CPU copy from every descriptor
+    check_table_wait(4);
+  endtask
+
+  function automatic int unused_node(input int bank);
+    for (int i = 0; i < 256; i++) if (!shadow.exists((6 << 12) | (bank << 8) | i)) return (bank << 8) | i;
+    return -1;
+  endfunction
+
+  task automatic check_table_wait(input int group);
+    int node;
+    int hop;
+    int first_cpu;
+    int first_cycle;
+
+    queue_group(group);
+    wait (group_first_accept[group] >= 0);
+    wait_cycles(100);
+    first_cpu   = cpu_copy_count;
+    first_cycle = cycle;
+    wait_count  = 0;
+    wait_watch  = 1'b1;
+    for (int round = 0; round < WAIT_ROUNDS; round++) begin
+      node = unused_node(round * 3);
+      hop  = unused_index(5, 0);
+      if (node < 0 || hop < 0) fail("no unused node or next-hop entry for the access waits");
+      write_entry(6, node, random_128() & entry_mask(6));
+      write_entry(5, hop, random_128() & entry_mask(5));
+      check_entry(6, node);
+      check_entry(5, hop);
+      if (feed_queue.size() == 0) fail("the miss stream ended before the table accesses");
+    end
+    wait_watch = 1'b0;
+    $display("table accesses: %0d completions, %0d CPU copies in %0d cycles meanwhile", wait_count,
+             cpu_copy_count - first_cpu, cycle - first_cycle);
+    $display("FIGURE table_wait_max_ns %0d", int'(wait_worst_ns));
+    wait_group_done(group, 20000, "miss stream not finished");
   endtask
 
   // -------------------------------------------------------------------------
