@@ -334,9 +334,6 @@ The limitations that the chip team should know are listed below.
 
 * Run 10 is not signed off: setup misses by 39.5 ps at SS, hold by 8.8 ps at
   FF, and the clock skew, clock-pin slew and clock-trunk rule are open.
-* A stream of one-node lists of one flow runs at about one copy per two
-  cycles, because only one follower context can wait to start. Lists of two
-  or more nodes run at one copy per cycle.
 * A node that meets the walk limit and parks for lack of an output slot
   resumes only when its port has credit, although the walk-limit copy takes
   none. This weakness is open.

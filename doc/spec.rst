@@ -552,9 +552,12 @@ core is inset so that whole rows fit. The chip places its eight engines on a
 0.256 um grid, so the reserved tracks of section 13 stay on the chip's tracks
 also when the block is mirrored. The outline is fixed at RTL freeze.
 
-RTL freeze is declared at the netlist with one key copy for each route way
-(section 16.8). The outline derived from that netlist is now fixed, as below.
-Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze was first declared at the netlist with one key copy for each route
+way (section 16.8), and the outline derived from that netlist is fixed, as
+below. It is declared again at the RTL with the standby register (section
+6.4), which was added for the one-copy-per-cycle requirement on one-node lists
+of one flow. The outline stays as it was fixed. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ==========================  ==========================================
 Item                        At RTL freeze
@@ -801,9 +804,11 @@ costs about 190 flops.
 
 A descriptor holds its CPU-queue entry from edge 1 to edge 3, so at one
 descriptor per cycle two entries are reserved at any time. A queued CPU copy
-waits at least one edge for its gap. Four entries let a stream of misses run
-at one descriptor per cycle, and a nearly full queue holds descriptors in the
-skid buffer rather than losing a copy.
+waits at least one edge for its gap, and its entry is freed three edges after
+the gap, so an entry is held for about six edges. A stream of misses
+therefore runs at about 0.6 descriptors per cycle (287 CPU copies in 500
+cycles on the bench), not at one per cycle. A nearly full queue holds
+descriptors in the skid buffer rather than losing a copy.
 
 16.7 Walk contexts
 ~~~~~~~~~~~~~~~~~~
@@ -840,7 +845,11 @@ comparator input. The copies add 240 flops and no edge of latency.
 17 Known limitations
 --------------------
 
-The built design has the limitation below.
+The built design has the two limitations below.
+
+A stream in which every descriptor misses runs at about 0.6 descriptors per
+cycle, because each CPU-queue entry is held for about six edges (section
+16.6). The copy-rate target is set on lists and is not affected.
 
 A node that meets the walk limit and parks for lack of an output slot resumes
 only when the port of the parked node has credit, although the walk-limit

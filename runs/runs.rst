@@ -10,22 +10,22 @@ SS (0.63 V, 100 C) in ``func`` with 5% OCV and the locked uncertainty.
 Clocks are ideal before the clock tree. A dash means the stage did not
 produce the figure.
 
-=====  ==================  ===========  ========  =========  ========  ========  =====  =========  ===================
-Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Cells      Record
-=====  ==================  ===========  ========  =========  ========  ========  =====  =========  ===================
-1      synthesis (trial)   f6c6365      -1,050    --         --        --        --     21,629     `trial_synthesis`_
-2      synthesis           5aa1200      --        --         --        --        --     33,217     `trial_synthesis`_
-3      placement           9bfa21e      -0.6      -0.6       --        --        --     34,492     `first_placement`_
-4      clock tree          9bfa21e      +0.1      --         -109.5    --        --     35,412     `first_clock_tree`_
-5      clock tree          7c07ff0      -1.1      -1.6       +14.9     --        --     41,050     `second_clock_tree`_
-6      global route        7c07ff0      --        --         --        137       --     --         `global_route`_
-7      GDS, sign-off       ce609e4      -188.5    -11,050    -56.3     0         1      41,303     `first_route`_
-8      ECO on run 7        4b27eb6      -619.7    -86,860    -25.5     --        1      --         `first_route`_
-9      GDS, sign-off       1097322      -144.9    -11,840    -28.9     0         0      42,332     `clean_signoff`_
-10     GDS, sign-off       7f99a65      -39.5     -386       -8.8      0         0      42,791     `clean_signoff`_
-11     global route        (trial)      -70.8     -1,211     -17.5     0         --     --         `clean_signoff`_
-12     global route        (trial)      -76.6     -13,062    -10.8     0         --     --         `clock_tree_trial`_
-=====  ==================  ===========  ========  =========  ========  ========  =====  =========  ===================
+=====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
+Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Cells      Area (um2)  Record
+=====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
+1      synthesis (trial)   f6c6365      -1,050    --         --        --        --     21,629     --          `trial_synthesis`_
+2      synthesis           5aa1200      --        --         --        --        --     33,217     --          `trial_synthesis`_
+3      placement           9bfa21e      -0.6      -0.6       --        --        --     34,492     --          `first_placement`_
+4      clock tree          9bfa21e      +0.1      --         -109.5    --        --     35,412     --          `first_clock_tree`_
+5      clock tree          7c07ff0      -1.1      -1.6       +14.9     --        --     41,050     --          `second_clock_tree`_
+6      global route        7c07ff0      --        --         --        137       --     --         --          `global_route`_
+7      GDS, sign-off       ce609e4      -188.5    -11,050    -56.3     0         1      41,303     --          `first_route`_
+8      ECO on run 7        4b27eb6      -619.7    -86,860    -25.5     --        1      --         --          `first_route`_
+9      GDS, sign-off       1097322      -144.9    -11,840    -28.9     0         0      42,332     6,430       `clean_signoff`_
+10     GDS, sign-off       7f99a65      -39.5     -386       -8.8      0         0      42,791     6,496       `clean_signoff`_
+11     global route        (trial)      -70.8     -1,211     -17.5     0         --     --         --          `clean_signoff`_
+12     global route        (trial)      -76.6     -13,062    -10.8     0         --     --         --          `clock_tree_trial`_
+=====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
 no timing repair after the tree. Run 10 is the route stage with repair on
