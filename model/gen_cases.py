@@ -249,6 +249,15 @@ def build_flow_order(case):
     for _ in range(200):
         case.send(4, lone)
 
+    # seven walks, each parked on a port of its own
+    for port in range(20, 27):
+        case.send(5, world.add_flow(world.add_tunnel(world.add_list([port])[0])))
+
+    # one flow of one-node lists, sent in paced bursts
+    paced = world.add_flow(world.add_tunnel(world.add_list([28])[0]))
+    for _ in range(8 * 24):
+        case.send(6, paced)
+
 
 def build_cpu_copies(case):
     world, rng = case.world, case.rng

@@ -24,6 +24,7 @@ module mre_tb;
   localparam int          RESUME_LIMIT     = 20;
   localparam int          RATE_SKIP        = 20;
   localparam int          RATE_COPIES      = 120;
+  localparam int          PACED_BURST      = 24;
   localparam int          WAIT_ROUNDS      = 3;
   localparam int          CORE_RESET_CLK   = 64;
   localparam int          CORE_RESET_APB   = 6;
@@ -152,6 +153,8 @@ module mre_tb;
   int           chosen_version [DESCRIPTOR_MAX];
   int           sent           [DESCRIPTOR_MAX];
   int           last_node      [DESCRIPTOR_MAX];
+  int           accept_cycle   [DESCRIPTOR_MAX];
+  int           first_copy     [DESCRIPTOR_MAX];
   int           flow_members   [FLOWS][$];
 
   int open_descriptors   = 0;
@@ -328,6 +331,8 @@ module mre_tb;
     // index outcomes and copies
     for (int d = 0; d < DESCRIPTOR_MAX; d++) begin
       first_outcome[d] = -1;
+      accept_cycle[d]  = -1;
+      first_copy[d]    = -1;
       outcome_total[d] = 0;
       accepted[d]      = 1'b0;
       cut[d]           = 1'b0;
@@ -434,6 +439,7 @@ module mre_tb;
     if (d < 0) fail("desc_valid and desc_ready met with no descriptor offered");
     if (accepted[d]) fail($sformatf("descriptor %0d accepted twice", d));
     accepted[d]       = 1'b1;
+    accept_cycle[d]   = cycle;
     low_version[d]    = versions_completed;
     chosen_version[d] = versions_completed;
     sent[d]           = 0;
@@ -489,6 +495,7 @@ module mre_tb;
 
     port = int'(copy[160:156]);
     check_flow_order(d, outcome_flow(found), port);
+    if (sent[d] == 0) first_copy[d] = cycle;
     chosen_version[d] = lowest_version(d, found);
     last_node[d]      = expected_node(found, sent[d]);
     sent[d]++;
@@ -1288,6 +1295,89 @@ module mre_tb;
   // Run: flow_order
   // -------------------------------------------------------------------------
 
+  // One flow of one-node lists, with credit and copy_ready high (MRE
+  // specification, sections 5 and 6.4). A list read at edge r is committed
+  // at r + 2, where its context ends, and its copy is transferred at r + 5.
+  // A descriptor transferred at t is read at t + 4 if no older context of its
+  // flow is unfinished at t + 3. Otherwise the scheduler can take it as a
+  // follower in the cycle after t + 3, and it is read at t + 5, when the
+  // unfinished older contexts are the node register's last node alone, or
+  // that node and the read data. Other arrivals get no exact edge here.
+  function automatic int paced_copy_cycle(input int d, input int first);
+    int arrival;
+    int previous;
+    int earlier;
+
+    arrival  = accept_cycle[d];
+    previous = d - 1 >= first ? first_copy[d - 1] : -1000;
+    earlier  = d - 2 >= first ? first_copy[d - 2] : -1000;
+    if (previous <= arrival + 6) return arrival + 9;
+    if (previous == arrival + 7) return arrival + 10;
+    if (previous == arrival + 8 && earlier == arrival + 7) return arrival + 10;
+    return -1;
+  endfunction
+
+  function automatic int first_port(input int d);
+    return int'(expected_copy(first_outcome[d], 0)[160:156]);
+  endfunction
+
+  // Walks parked on ports without credit hold contexts. The paced flow runs
+  // in bursts, and one parked walk is released after each, so that the
+  // bursts meet different contexts. Each burst repeats three descriptors in
+  // consecutive cycles and two idle cycles.
+  task automatic check_paced_flow(input int parked_group, input int paced_group);
+    int parked_first;
+    int parked_count;
+    int paced_first;
+    int next;
+    int expected;
+    int exact;
+    int limit;
+
+    parked_first = first_of_group(parked_group);
+    parked_count = 0;
+    while (group_of(parked_first + parked_count) == parked_group) parked_count++;
+    paced_first = first_of_group(paced_group);
+    queue_group(parked_group);
+    wait_fed();
+    wait_cycles(40);
+
+    next = paced_first;
+    for (int held = parked_count; held >= 0; held--) begin
+      for (int k = 0; k < PACED_BURST; k++) begin
+        @(posedge clk);
+        feed_queue.push_back(next);
+        next++;
+        if (k % 3 == 2) wait_cycles(2);
+      end
+      limit = cycle + 200;
+      while (!done[next - 1]) begin
+        if (cycle > limit) fail("paced one-node lists not finished");
+        @(posedge clk);
+      end
+      if (held == 0) break;
+
+      // release the youngest parked walk
+      limit = cycle + 200;
+      peer_owed[first_port(parked_first + held - 1)]++;
+      while (!done[parked_first + held - 1]) begin
+        if (cycle > limit) fail("parked walk not finished after its credit");
+        @(posedge clk);
+      end
+    end
+
+    exact = 0;
+    for (int d = paced_first; d < next; d++) begin
+      expected = paced_copy_cycle(d, paced_first);
+      if (expected < 0) continue;
+      exact++;
+      if (first_copy[d] != expected)
+        fail($sformatf("paced descriptor %0d transferred at %0d sends its copy at %0d, expected at %0d", d,
+                       accept_cycle[d], first_copy[d], expected));
+    end
+    $display("paced one-node lists: %0d of %0d copies checked at their exact edge", exact, next - paced_first);
+  endtask
+
   task automatic run_flow_order();
     int stalled;
     int during;
@@ -1295,6 +1385,7 @@ module mre_tb;
     stalled = int'(parameter_word[0]);
     set_peer(40, 4, 20);
     peer_initial[stalled] = 0;
+    for (int d = first_of_group(5); group_of(d) == 5; d++) peer_initial[first_port(d)] = 0;
     advertise();
     wait_credits_sent();
 
@@ -1319,6 +1410,7 @@ module mre_tb;
 
     peer_owed[stalled] += 40;
     drain(10000);
+    check_paced_flow(5, 6);
 
     // one flow of one-node lists, with credit on every port
     for (int p = 0; p < PORTS; p++) peer_owed[p] += 200;
