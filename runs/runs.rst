@@ -25,6 +25,8 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 10     GDS, sign-off       7f99a65      -39.5     -386       -8.8      0         0      42,791     6,496       `clean_signoff`_
 11     global route        (trial)      -70.8     -1,211     -17.5     0         --     --         --          `clean_signoff`_
 12     global route        (trial)      -76.6     -13,062    -10.8     0         --     --         --          `clock_tree_trial`_
+13     clock tree          (trial)      -2.2      -6.7       +14.4     --        --     --         --          `clock_tree_leaves`_
+14     global route        0507ac7      -59.2     -2,362     -9.9      0         --     37,593     5,839       `closure_run`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -32,7 +34,12 @@ no timing repair after the tree. Run 10 is the route stage with repair on
 global-route parasitics, on run 9's tree, through sign-off. Run 11 is the same repair tried on run 7's
 tree database, and run 12 a clock tree built with M3 wire estimates and
 20 um clusters, not adopted; both ran from scratch scripts and were stopped
-at global route.
+at global route. Run 13 is the flow's clock tree with the new leaf structure
+and power grid on run 10's synthesized netlist, stopped after the tree stage.
+Run 14 is ``make signoff`` from a clean checkout of the closing RTL (commit
+``0507ac7``; its flow inputs are those of ``b8949bd``); its figures are those
+of the route stage's repair at global route, with a 40 ps margin, where it
+stood when this table was written. Its cells and area are at placement.
 
 Cells are standard cells without tap, fill or decap. Runs 5 to 7 time
 propagated clocks; runs 5 and 6 use placement and global-route estimates,
@@ -54,3 +61,5 @@ standard cells and 12,640 um2 of macros in a core of 215.460 x 153.630 um.
 .. _first_route: first_route.rst
 .. _clean_signoff: clean_signoff.rst
 .. _clock_tree_trial: clock_tree_trial.rst
+.. _clock_tree_leaves: clock_tree_leaves.rst
+.. _closure_run: closure_run.rst

@@ -1,0 +1,76 @@
+=====================================
+Closure run on the final RTL (run 14)
+=====================================
+
+1 Run
+-----
+
+Run 14 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean
+checkout of the closing RTL, with the standby register, the power-grid
+landings on free M6 tracks, the clock tree's new leaf structure, the
+route-stage margins and the flavour-swap ECO. The checkout was made at
+``b8949bd`` and moved forward to ``0507ac7`` before its sign-off step. The
+later commits change only the testbench, its cases and documents, none of
+which is an input of a flow stage. The run was started at 03:05 UTC.
+
+2 Stages
+--------
+
+The stage times and figures that the run had reached when this record was
+written are listed below. Slack is at SS in ``func`` on the stage's own
+parasitics.
+
+================  ========  ==========================================================
+Stage             Time (s)  Figures
+================  ========  ==========================================================
+synthesis         70        34,811 cells, 17,216 um2 with macros
+floorplan         17        the frozen outline
+power grid        195       18,769 via stacks, 15,012 moved onto free M6 tracks
+global placement  351
+placement         387       37,593 standard cells, 5,839 um2, SLVT 0.7%, WNS -0.5 ps
+clock tree        3,737     setup -1.1 ps, hold +13.4 ps; 57 delay buffers at gates
+global route      --        no overflow; setup -149.3 ps, hold -9.9 ps before repair
+route repair      --        setup -94.2 ps after slew repair, -59.2 ps after the LVT
+                            pass (492 endpoints below the 40 ps margin)
+================  ========  ==========================================================
+
+The tree, read on placement estimates at SS with the statistics script of
+the clock-tree trials (run record "Clock-tree leaves from the slew budget"),
+spreads the clk registers and macros over 43.7 ps (run 10's tree: 54.8 ps),
+the eight list banks over 1.1 ps (27.8 ps), and leaves one net over 60 ps of
+clock-pin slew (``clknet_3_2_0_u_walker.node_clk``, 106 ps on six registers).
+
+3 New worst path
+----------------
+
+The worst path at global route ends at the standby register. It starts at
+the node register's context (``u_walker.node_context``), goes through the
+eligibility of all 24 contexts and the 24-way successor pick into
+``u_scheduler.standby_pointer``, about 900 ps of logic at SS, and its
+capture clock arrives 49 ps before its launch clock. The report at the
+clock tree is below.
+
+::
+
+  Startpoint: u_walker.node_context[4]
+  Endpoint: u_scheduler.standby_pointer[0]
+     0.0    0.0   clock clk (rise edge)
+   295.0  295.0   clock network delay (propagated)
+    68.4  363.4 ^ u_walker.node_context[4]/QN (SDFHx1_ASAP7_75t_L)
+    ...
+    11.8 1194.9 v _54552_/Y (AOI22x1_ASAP7_75t_SL)
+  1000.0 1000.0   clock clk (rise edge)
+   245.8 1245.8   clock network delay (propagated)
+
+The repair could not close it on global-route parasitics, with LVT or with
+SLVT, and its second pass was still running after an hour. The path is not
+in the walk loop. A fix needs the successor pick to start from registers one
+edge earlier (a registered pick, as the scheduler's own choice is fed), or
+useful skew on the standby register. Neither was made in this run.
+
+4 Not reached
+-------------
+
+Detailed routing, the ECO, the sign-off run, the own checks and the views
+had not run when this record was written. The last complete sign-off stays
+run 10's (run record "Clean-checkout sign-off and route-stage repair").

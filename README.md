@@ -13,7 +13,8 @@ It also carries the pipeline's 512-bit metadata bus through two flop stages.
 ![Routed layout: macro wall on the south edge, logic band above it, routing on M2 to M7](doc/images/mre_routed.png)
 
 The picture is the routed design of run 9 (run record "Clean-checkout
-sign-off and route-stage repair", section 1), drawn
+sign-off and route-stage repair", section 1), the last routed picture
+committed, drawn
 with KLayout from `build/mre/6_final.def` by `flow/route_image.py`: macros
 in grey, wires coloured by layer from M2 (blue) to M7 (yellow), with M6
 (red) crossing the macro wall east-west. The supply mesh and the cells are
@@ -21,80 +22,91 @@ left out.
 
 ## Targets and results
 
-The targets are the specification's. Figures come from run 9, a
-`make signoff` from a clean checkout of commit `1097322`, unless the row
-names run 10. Run 9 had no timing repair after the clock tree. Run 10 is
-`make signoff` at commit `7f99a65`, whose route stage repairs setup, hold and
-slew on global-route parasitics; it ran on run 9's stages up to the clock
-tree, whose inputs that commit leaves unchanged. The runs are listed in the
-runs table (MRE runs, section 1).
+The targets are the specification's. The block is not signed off. The last
+complete sign-off is run 10, a `make signoff` at commit `7f99a65` on the
+earlier RTL, and most layout figures below come from it. Run 14, a
+`make signoff` from a clean checkout of the closing RTL (commit `0507ac7`),
+had reached the route stage's timing repair when this README was written
+(run record "Closure run on the final RTL"). Function figures come from the
+sign-off groups lock, design, bench, coverage and mutants run on `de91fe4`,
+whose RTL and bench are the closing ones. The runs are listed in the runs
+table (MRE runs, section 1).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Copies per 1,000 cycles (workload) | at least 990 | 1000 | run 9 sign-off |
-| First copy, edges after acceptance | at most 10 | 9 | run 9 sign-off |
-| Setup, both modes | no negative slack at SS | -39.5 ps in func (40 endpoints, TNS -386 ps), +12.7 ps in shift (run 10); -144.9 ps in run 9 | run 10 sign-off |
-| Hold, both modes | no negative slack at SS, TT, FF | -8.8 ps at FF (12 endpoints), +3.8 ps at SS, +4.7 ps at TT (run 10); -28.9 ps in run 9 | run 10 sign-off |
-| Skew, each clock, every corner | at most 80 ps | clk 88.3 ps at SS, 69.0 at FF, 74.8 at TT; apb_clk 14.1 ps | run 9, `make check-skew` |
-| List-bank clock spread | at most 20 ps | 32.3 ps at SS | run 9, `make check-skew` |
-| Clock-pin slew | at most 60 ps | 124 ps at TT (sign-off, 328 pins; run 10), 128.5 ps at SS (own check, run 9) | runs 9 and 10 |
-| Port skew | sign-off's limit | 29 ps, passes | run 9 sign-off |
-| Slew and port buffers | Liberty's 320 ps; a buffer at each port | 124 pins over at SS (worst 376 ps; run 10); every port buffered | run 10 sign-off |
-| Placed cells | about 48,000 | 42,332 standard cells and 5,825 tap and end cells (at the largest legal `WALK_CONTEXTS`, 24) | run 9 |
-| Outline (frozen) | 1.4:1, long edge east-west | die 217.888 x 156.448 um (34,088 um2), core 215.676 x 154.170 um (33,251 um2) | run 9 |
-| Starting utilization | 52% | 52.04% | run 9 |
-| SLVT share of standard cells | at most 25% | 0.6% | run 9, `make check-vt` |
-| Scan chains | 20, at most 600 flops | 20, longest 387, all shift through the final netlist | run 9 |
-| Line and branch coverage | at least 90% | 100% and 100% | run 9 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | run 9 sign-off |
-| Static IR drop per rail | at most 3% | 2.73% (fed at the M9 pins) | run 9 sign-off |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations judged (46,206 markers in rules that stock blocks break too), LVS clean (ASAP7 has no LVS deck: wiring traced to pins); the router left no violation | run 9 sign-off |
-| Manufacturability rules report | no exception | 2,865 clock-trunk shapes below M6 on 127 of 274 trunk nets; padding and reserved tracks clean | run 9, `make rules-report` |
-| Global route | no overflow | 0 | run 9 |
-| Registers behind clock gates | (reported) | clk 5,004 of 7,336, apb_clk 256 of 313 | run 9, `make check-skew` |
-| Power at the workload | (reported) | 102.41 mW at TT, 89.5 mW of it in the macros | run 9 sign-off |
+| Copies per 1,000 cycles (workload) | at least 990 | 1000 | bench, `de91fe4` |
+| One-node lists of one flow | one copy per cycle (0.99) | 100% (120 copies in 120 cycles) | bench, `de91fe4` |
+| Table access under a miss stream | 9 clk + 6 apb_clk cycles (69 ns) | 50 ns longest | bench, `de91fe4` |
+| First copy, edges after acceptance | at most 10 | 9 | bench, `de91fe4` |
+| Setup, both modes | no negative slack at SS | -39.5 ps in func, +12.7 ps in shift (run 10); run 14 -59.2 ps at global route on the standby register's pick | run 10 sign-off |
+| Hold, both modes | no negative slack at SS, TT, FF | -8.8 ps at FF, +3.8 ps at SS, +4.7 ps at TT | run 10 sign-off |
+| Skew, each clock, every corner | at most 80 ps | clk 88.7 ps at SS, apb_clk 14.1 ps; run 14's tree 43.7 ps on placement estimates | run 10, `make check-skew` |
+| List-bank clock spread | at most 20 ps | 31.7 ps at SS; run 14's tree 1.1 ps on placement estimates | run 10, `make check-skew` |
+| Clock-pin slew | at most 60 ps | 124 ps at TT on 328 pins; run 14's tree one net over on placement estimates | run 10 sign-off |
+| Port skew | sign-off's limit | 29 ps, passes | run 10 sign-off |
+| Slew and port buffers | Liberty's 320 ps; a buffer at each port | 124 pins over at SS (worst 376 ps); every port buffered | run 10 sign-off |
+| Placed cells | about 48,000 | 37,593 standard cells (5,839 um2) at placement in run 14; 42,791 and 5,825 tap and end cells routed in run 10 | runs 10 and 14 |
+| Outline (frozen) | at most 34,089 um2, 217.9 x 156.45 um | die 217.888 x 156.448 um (34,088 um2), core 215.676 x 154.170 um | run 10 sign-off |
+| SLVT share of standard cells | at most 25% | 1.9% | run 10, `make check-vt` |
+| Scan chains | 20, at most 600 flops | 20, all shift through the final netlist | run 10 |
+| Line and branch coverage | at least 90% | 100% and 99.4% | `de91fe4` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | `de91fe4` |
+| Static IR drop per rail | at most 3% | 2.73% (fed at the M9 pins; an estimate, since the SRAM power is estimated) | run 10 sign-off |
+| DRC and LVS | no class of error beyond a stock block's | passes; the router left no violation | run 10 sign-off |
+| Manufacturability rules report | no exception | 2,923 clock-trunk shapes below M6 on 129 of 274 trunk nets; padding and reserved tracks clean | run 10, `make rules-report` |
+| Global route | no overflow | 0 | runs 10 and 14 |
+| Power at the workload | (reported) | 102.43 mW at TT, 89.5 mW of it in the macros (an estimate) | run 10 sign-off |
 
-The block is one hardened level, so flat timing across a hierarchy does not
-apply.
+Timing rests on the fakeram Liberty, which has only a typical view and is
+derated by 10% at every corner, so every path through an SRAM is an
+estimate. The block is one hardened level, so flat timing across a hierarchy
+does not apply.
 
 ## Status
 
-RTL freeze is declared at commit `b34d250`, with the outline in the table
-above (specification, section 10). The last RTL change gave each route way
-its own copy of the lookup key, since one key register drove four
-comparators 80 um apart and missed setup by 178.8 ps in run 7
-(specification, section 16.8). Later RTL changes need a reason from a
-report, a review or a failing test.
+RTL freeze is declared again at commit `b8949bd`, at the standby register
+behind the switch register (specification, sections 6.4 and 10). That change
+brings one-node lists of one flow to one copy per cycle. Its review found one
+minor fault, fixed in the same commit (review table, rows R29 to R34). The
+table-access wait was already bounded, and the specification now states the
+bound. The outline stays as frozen.
 
 Closed: the specification, the review table, the reference model, the RTL,
-the testbench (every run passing, with coverage and mutants above their
-bars), the constraints of both modes, scan insertion with 20 chains, the
-flow from synthesis to GDS, and the own checks (four-state simulation,
-floorplan, skew and clock slew, Vt mix, scan shift, rules report), each with
-a self-test that shows it failing on a broken input. CI (`make ci`) holds the
-front end and the flow through global placement at every landing.
+the testbench (every run passing, coverage and mutants above their bars),
+the constraints of both modes, scan insertion, the flow from synthesis to
+GDS with the ECO stage, the hand-off views and their check, and the own
+checks, each with a self-test that shows it failing on a broken input. CI
+(`make ci`) holds the front end and the flow through global placement.
 
-Run 9 is the first `make signoff` from a clean checkout to reach GDS and a
-complete sign-off report in both modes (run record "Clean-checkout sign-off
-and route-stage repair"). Its
-verdict is SIGNOFF FAIL: the routing check failed only because the pending
-list still held a routing row with nothing under it (the router left no
-violation), and the row is now removed. Function, equivalence, structure,
-crossings, placement, macros, grid, power, IR drop, DRC, LVS, corners,
-parasitics, SDC, constraints, exceptions and goals pass.
+Found and fixed at their cause in the flow, not yet confirmed on a routed
+layout:
 
-Run 10 took the same tree through the new route stage to GDS and sign-off:
-setup from -144.9 to -39.5 ps and hold from -28.9 to -8.8 ps on extracted
-parasitics, with the same verdict and the same open checks.
+* Clock trunks below M6. The supply stacks' 54 nm M6 landings blocked every
+  M6 track across a pair of stack columns, so each east-west trunk stepped
+  down under each column (run record "Clock trunks below M6 (run 10)"). The
+  stacks now land on one free M6 track each.
+* Clock-pin slew, skew and list-bank spread. Gates with 15 or 16 registers
+  drove them directly, and the banks hung on different leaves. Gates now
+  drive 12 at most and the banks are sized to within 8 ps (run record
+  "Clock-tree leaves from the slew budget").
+* Setup after extraction. The route stage repairs with margins measured on
+  run 10, and the ECO swaps cell flavours on extracted parasitics (run
+  record "Flavour-swap ECO on extracted parasitics": -39.5 to -13.5 ps on
+  run 10's database).
 
-Open, each with its figure in `signoff/pending`, the one list of open items:
-setup and hold slack, clock-pin slew, slew, the own skew check and rules
-report, the ECO stage, and two mutant survivors that no legal bench stimulus
-tells apart from the design. A clock tree built with M3 wire estimates
-(run 12) spread the clk arrivals further and is not adopted (run record
-"Clock-tree trial on the freeze netlist"). The block is not signed off. The
-walk-limit resume weakness and the one-node-list rate of one flow are listed
-in the specification, section 17.
+Open, each with its figure and the attempts made in `signoff/pending`, the
+one list of open items: setup and hold slack, clock-pin slew, slew, the own
+skew check, the rules report, the closing `make signoff`, and two mutant
+survivors that no bench check from the specification can tell apart. The
+standby register's successor pick is the new worst path (-59.2 ps at global
+route in run 14), so the closing RTL needs one more change there, a
+registered pick or useful skew. A stream in which every descriptor misses
+runs at about 0.6 descriptors per cycle, and a walk-limit copy can wait for
+credit (specification, section 17).
+
+The hand-off views (`make views`) and their check were built from run 10's
+database, on which the check passes. Release 1.0 is not made, since the block
+is not signed off.
 
 ## Layout of the repository
 
@@ -107,7 +119,7 @@ in the specification, section 17.
 | `tests/` | generated bench vectors (`tests/cases/`) and the four-state and scan-shift simulations (`tests/sim/`) |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
-| `checks/` | own layout checks: skew and clock slew, Vt mix, manufacturability rules report |
+| `checks/` | own layout checks: skew and clock slew, Vt mix, manufacturability rules report, hand-off views |
 | `signoff/` | sign-off configuration, locked limits and the list of open items (`signoff/pending`) |
 | `runs/` | the runs table and the records of deciding runs |
 
@@ -125,16 +137,18 @@ Only SIGNOFF PASS from `signoff run signoff/mre.toml` signs the block off.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the model's tests, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its self-test |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make route`, `make finish` | clock tree and routing; fill, final netlist, parasitics, GDS and the routed picture |
-| `make signoff-checks` | the own checks on the final layout (skew and clock slew, Vt mix, rules report, four-state and scan-shift simulations) and their self-tests |
-| `make signoff` | every stage to GDS, then `signoff run signoff/mre.toml` and the own checks; fails if either fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make eco` | timing repair on the routed database with its extracted parasitics, then routing, fill and GDS again under `build/mre/eco`; `signoff run signoff/mre.toml -D final=build/mre/eco` judges that result |
+| `make eco` | the flavour-swap ECO on the routed database with its extracted parasitics, then fill, parasitics and GDS again under `build/mre/eco` |
+| `make views` | the hand-off views from the ECO's final database: GDS, netlists with and without supplies, SDC per mode, SPEF, LEF abstract with the reserved tracks open, Liberty at SS, TT and FF |
+| `make signoff-checks` | the own checks on the ECO's final layout (skew and clock slew, Vt mix, rules report, four-state and scan-shift simulations, the views check) and their self-tests |
+| `make signoff` | every stage to GDS and the ECO, then `signoff run signoff/mre.toml -D final=build/mre/eco` and the own checks; fails if either fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `make signoff` from a clean checkout (run 9, commit `1097322`) took 11,684 s
 (3 h 15 min) on this machine with 6 threads (12 in routing), another run
 sharing the machine during its route stage: 14 minutes to placement, 49 for
 the clock tree, 89 for routing, 2 for the final views, and 42 for the
-sign-off run and the own checks. It ends with exit status 2, since the
-sign-off and the skew and rules checks fail.
+sign-off run and the own checks. Run 14 on the closing RTL, at 8 threads,
+took 17 minutes to placement and 62 for the clock tree, and its route
+stage's repair with a 40 ps margin ran for over an hour.
 
 Each stage runs again only when the content of its inputs or settings has
 changed (`flow/stamp.py`).
