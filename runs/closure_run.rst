@@ -31,7 +31,11 @@ placement         387       37,593 standard cells, 5,839 um2, SLVT 0.7%, WNS -0.
 clock tree        3,737     setup -1.1 ps, hold +13.4 ps; 57 delay buffers at gates
 global route      --        no overflow; setup -149.3 ps, hold -9.9 ps before repair
 route repair      --        setup -94.2 ps after slew repair, -59.2 ps after the LVT
-                            pass (492 endpoints below the 40 ps margin)
+                            pass (492 endpoints below the 40 ps margin), -21.1 ps
+                            after the SLVT pass (1,423 flavour swaps), 72 hold
+                            buffers; after legalization setup -25.0 ps (TNS -228 ps),
+                            hold -1.5 ps, no overflow
+detailed route    --        started at 06:06 UTC
 ================  ========  ==========================================================
 
 The tree, read on placement estimates at SS with the statistics script of
@@ -62,9 +66,10 @@ clock tree is below.
   1000.0 1000.0   clock clk (rise edge)
    245.8 1245.8   clock network delay (propagated)
 
-The repair could not close it on global-route parasitics, with LVT or with
-SLVT, and its second pass was still running after an hour. The path is not
-in the walk loop. A fix needs the successor pick to start from registers one
+The LVT pass could not close it on global-route parasitics. The SLVT pass,
+which ran for 75 minutes, brought the design to -21.1 ps with the worst
+endpoint then on the switch register's leader field, so the standby pick
+stays the critical region. The path is not in the walk loop. A fix needs the successor pick to start from registers one
 edge earlier (a registered pick, as the scheduler's own choice is fed), or
 useful skew on the standby register. Neither was made in this run.
 

@@ -26,7 +26,7 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 11     global route        (trial)      -70.8     -1,211     -17.5     0         --     --         --          `clean_signoff`_
 12     global route        (trial)      -76.6     -13,062    -10.8     0         --     --         --          `clock_tree_trial`_
 13     clock tree          (trial)      -2.2      -6.7       +14.4     --        --     --         --          `clock_tree_leaves`_
-14     global route        0507ac7      -59.2     -2,362     -9.9      0         --     37,593     5,839       `closure_run`_
+14     global route        0507ac7      -25.0     -228       -1.5      0         --     37,593     5,839       `closure_run`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -38,8 +38,9 @@ at global route. Run 13 is the flow's clock tree with the new leaf structure
 and power grid on run 10's synthesized netlist, stopped after the tree stage.
 Run 14 is ``make signoff`` from a clean checkout of the closing RTL (commit
 ``0507ac7``; its flow inputs are those of ``b8949bd``); its figures are those
-of the route stage's repair at global route, with a 40 ps margin, where it
-stood when this table was written. Its cells and area are at placement.
+at global route after the route stage's repair with a 40 ps margin, and its
+detailed route was running when this table was written. Its cells and area
+are at placement.
 
 Cells are standard cells without tap, fill or decap. Runs 5 to 7 time
 propagated clocks; runs 5 and 6 use placement and global-route estimates,

@@ -26,7 +26,7 @@ The targets are the specification's. The block is not signed off. The last
 complete sign-off is run 10, a `make signoff` at commit `7f99a65` on the
 earlier RTL, and most layout figures below come from it. Run 14, a
 `make signoff` from a clean checkout of the closing RTL (commit `0507ac7`),
-had reached the route stage's timing repair when this README was written
+had reached detailed routing when this README was written
 (run record "Closure run on the final RTL"). Function figures come from the
 sign-off groups lock, design, bench, coverage and mutants run on `de91fe4`,
 whose RTL and bench are the closing ones. The runs are listed in the runs
@@ -38,8 +38,8 @@ table (MRE runs, section 1).
 | One-node lists of one flow | one copy per cycle (0.99) | 100% (120 copies in 120 cycles) | bench, `de91fe4` |
 | Table access under a miss stream | 9 clk + 6 apb_clk cycles (69 ns) | 50 ns longest | bench, `de91fe4` |
 | First copy, edges after acceptance | at most 10 | 9 | bench, `de91fe4` |
-| Setup, both modes | no negative slack at SS | -39.5 ps in func, +12.7 ps in shift (run 10); run 14 -59.2 ps at global route on the standby register's pick | run 10 sign-off |
-| Hold, both modes | no negative slack at SS, TT, FF | -8.8 ps at FF, +3.8 ps at SS, +4.7 ps at TT | run 10 sign-off |
+| Setup, both modes | no negative slack at SS | -39.5 ps in func, +12.7 ps in shift (run 10); run 14 -25.0 ps at global route after repair, near the standby register's pick | run 10 sign-off |
+| Hold, both modes | no negative slack at SS, TT, FF | -8.8 ps at FF, +3.8 ps at SS, +4.7 ps at TT (run 10); run 14 -1.5 ps at global route | run 10 sign-off |
 | Skew, each clock, every corner | at most 80 ps | clk 88.7 ps at SS, apb_clk 14.1 ps; run 14's tree 43.7 ps on placement estimates | run 10, `make check-skew` |
 | List-bank clock spread | at most 20 ps | 31.7 ps at SS; run 14's tree 1.1 ps on placement estimates | run 10, `make check-skew` |
 | Clock-pin slew | at most 60 ps | 124 ps at TT on 328 pins; run 14's tree one net over on placement estimates | run 10 sign-off |
@@ -98,9 +98,9 @@ Open, each with its figure and the attempts made in `signoff/pending`, the
 one list of open items: setup and hold slack, clock-pin slew, slew, the own
 skew check, the rules report, the closing `make signoff`, and two mutant
 survivors that no bench check from the specification can tell apart. The
-standby register's successor pick is the new worst path (-59.2 ps at global
-route in run 14), so the closing RTL needs one more change there, a
-registered pick or useful skew. A stream in which every descriptor misses
+standby register's successor pick is the new critical region (-59.2 ps at
+global route in run 14 before the SLVT pass, -25.0 ps after), so the closing
+RTL may need one more change there, a registered pick or useful skew. A stream in which every descriptor misses
 runs at about 0.6 descriptors per cycle, and a walk-limit copy can wait for
 credit (specification, section 17).
 
@@ -148,7 +148,7 @@ sharing the machine during its route stage: 14 minutes to placement, 49 for
 the clock tree, 89 for routing, 2 for the final views, and 42 for the
 sign-off run and the own checks. Run 14 on the closing RTL, at 8 threads,
 took 17 minutes to placement and 62 for the clock tree, and its route
-stage's repair with a 40 ps margin ran for over an hour.
+stage's repair with a 40 ps margin took 100 minutes before detailed routing.
 
 Each stage runs again only when the content of its inputs or settings has
 changed (`flow/stamp.py`).
