@@ -35,7 +35,8 @@ route repair      --        setup -94.2 ps after slew repair, -59.2 ps after the
                             after the SLVT pass (1,423 flavour swaps), 72 hold
                             buffers; after legalization setup -25.0 ps (TNS -228 ps),
                             hold -1.5 ps, no overflow
-detailed route    --        started at 06:06 UTC
+detailed route    --        started at 06:06 UTC; 21,095 violations after the first
+                            iteration, 3,965 after the second
 ================  ========  ==========================================================
 
 The tree, read on placement estimates at SS with the statistics script of
