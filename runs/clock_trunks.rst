@@ -59,5 +59,12 @@ register on a net that also drives buffers moves to the nearest buffer below
 it (54 pins on run 10's placement with the final settings).
 
 Nets into clock gates still route as signals, because the global router
-treats the gate's clock pin as a register clock pin. The routed run shows
-what they leave in the report.
+treats the gate's clock pin as a register clock pin.
+
+3 Result
+--------
+
+Run 14, routed with the fix, still has 2,517 exceptions on 373 trunk nets
+(M5 1,047, V5 483, M4 466 shapes). The landings were one cause of the
+stepping, not the main one. The remaining shapes were not classified before
+this record was written.

@@ -35,8 +35,8 @@ route repair      --        setup -94.2 ps after slew repair, -59.2 ps after the
                             after the SLVT pass (1,423 flavour swaps), 72 hold
                             buffers; after legalization setup -25.0 ps (TNS -228 ps),
                             hold -1.5 ps, no overflow
-detailed route    --        started at 06:06 UTC; 21,095 violations after the first
-                            iteration, 3,965 after the second
+detailed route    about     started at 06:06 UTC; 21,095 violations after the first
+                  3,900     iteration, 3,965 after the second, 0 at the end
 ================  ========  ==========================================================
 
 The tree, read on placement estimates at SS with the statistics script of
@@ -74,9 +74,30 @@ stays the critical region. The path is not in the walk loop. A fix needs the suc
 edge earlier (a registered pick, as the scheduler's own choice is fed), or
 useful skew on the standby register. Neither was made in this run.
 
-4 Not reached
+4 Routed figures
+----------------
+
+The own skew script (func) and the rules report were run by hand on the
+routed database and on the final database before the ECO. Their lines are
+below.
+
+::
+
+  clk      slow        7372    5004      14     247.0     339.8    92.8     80
+  clk      fast        7372    5004      14     147.8     224.3    76.5     80
+  clk      typical     7372    5004      14     184.3     264.3    80.0     80
+  clk      slow           8     285.6     294.2     8.5     20     (list banks)
+  u_walker.node_port[0]/CLK      155.3    60.0  clock pin (slow)
+  Clock trunk on M6 and M7 only   373  1065  -  32428  2517
+
+About 29 clock pins miss 60 ps at each corner (42 of the 86 lines are context
+fields, 18 ``copy_stage_data``, 15 ``node_port``), against 328 at TT in run 10.
+The trunk exceptions fell from 2,923 to 2,517 only, mostly M5 (1,047) and V5
+(483), so the one-track landings were not the main cause of the stepping.
+
+5 Not reached
 -------------
 
-Detailed routing, the ECO, the sign-off run, the own checks and the views
-had not run when this record was written. The last complete sign-off stays
+The ECO, the sign-off run, the own checks under make and the views had not
+run when this record was written. The last complete sign-off stays
 run 10's (run record "Clean-checkout sign-off and route-stage repair").

@@ -26,7 +26,7 @@ The targets are the specification's. The block is not signed off. The last
 complete sign-off is run 10, a `make signoff` at commit `7f99a65` on the
 earlier RTL, and most layout figures below come from it. Run 14, a
 `make signoff` from a clean checkout of the closing RTL (commit `0507ac7`),
-had reached detailed routing when this README was written
+had routed with no violation and was in its finish and ECO stages when this README was written; the own skew and rules scripts were run on its routed database
 (run record "Closure run on the final RTL"). Function figures come from the
 sign-off groups lock, design, bench, coverage and mutants run on `de91fe4`,
 whose RTL and bench are the closing ones. The runs are listed in the runs
@@ -40,9 +40,9 @@ table (MRE runs, section 1).
 | First copy, edges after acceptance | at most 10 | 9 | bench, `de91fe4` |
 | Setup, both modes | no negative slack at SS | -39.5 ps in func, +12.7 ps in shift (run 10); run 14 -25.0 ps at global route after repair, near the standby register's pick | run 10 sign-off |
 | Hold, both modes | no negative slack at SS, TT, FF | -8.8 ps at FF, +3.8 ps at SS, +4.7 ps at TT (run 10); run 14 -1.5 ps at global route | run 10 sign-off |
-| Skew, each clock, every corner | at most 80 ps | clk 88.7 ps at SS, apb_clk 14.1 ps; run 14's tree 43.7 ps on placement estimates | run 10, `make check-skew` |
-| List-bank clock spread | at most 20 ps | 31.7 ps at SS; run 14's tree 1.1 ps on placement estimates | run 10, `make check-skew` |
-| Clock-pin slew | at most 60 ps | 124 ps at TT on 328 pins; run 14's tree one net over on placement estimates | run 10 sign-off |
+| Skew, each clock, every corner | at most 80 ps | clk 88.7 ps at SS, apb_clk 14.1 ps (run 10); run 14 routed: clk 92.8 ps at SS, 80.0 at TT, 76.5 at FF | runs 10 and 14, `checks/clock_skew.tcl` |
+| List-bank clock spread | at most 20 ps | 31.7 ps at SS (run 10); run 14 routed: 8.5 ps at SS, passes | runs 10 and 14, `checks/clock_skew.tcl` |
+| Clock-pin slew | at most 60 ps | 124 ps at TT on 328 pins (run 10 sign-off); run 14 routed: about 29 pins over at each corner, worst 155 ps on `u_walker.node_port` | runs 10 and 14 |
 | Port skew | sign-off's limit | 29 ps, passes | run 10 sign-off |
 | Slew and port buffers | Liberty's 320 ps; a buffer at each port | 124 pins over at SS (worst 376 ps); every port buffered | run 10 sign-off |
 | Placed cells | about 48,000 | 37,593 standard cells (5,839 um2) at placement in run 14; 42,791 and 5,825 tap and end cells routed in run 10 | runs 10 and 14 |
@@ -53,7 +53,7 @@ table (MRE runs, section 1).
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | `de91fe4` |
 | Static IR drop per rail | at most 3% | 2.73% (fed at the M9 pins; an estimate, since the SRAM power is estimated) | run 10 sign-off |
 | DRC and LVS | no class of error beyond a stock block's | passes; the router left no violation | run 10 sign-off |
-| Manufacturability rules report | no exception | 2,923 clock-trunk shapes below M6 on 129 of 274 trunk nets; padding and reserved tracks clean | run 10, `make rules-report` |
+| Manufacturability rules report | no exception | 2,923 clock-trunk shapes below M6 (run 10); run 14 routed: 2,517 on 373 trunk nets, mostly M5 and V5; padding and reserved tracks clean | runs 10 and 14, `checks/rules_report.tcl` |
 | Global route | no overflow | 0 | runs 10 and 14 |
 | Power at the workload | (reported) | 102.43 mW at TT, 89.5 mW of it in the macros (an estimate) | run 10 sign-off |
 
@@ -78,17 +78,19 @@ GDS with the ECO stage, the hand-off views and their check, and the own
 checks, each with a self-test that shows it failing on a broken input. CI
 (`make ci`) holds the front end and the flow through global placement.
 
-Found and fixed at their cause in the flow, not yet confirmed on a routed
-layout:
+Found in the flow and changed at their cause, with run 14's routed result:
 
 * Clock trunks below M6. The supply stacks' 54 nm M6 landings blocked every
   M6 track across a pair of stack columns, so each east-west trunk stepped
   down under each column (run record "Clock trunks below M6 (run 10)"). The
-  stacks now land on one free M6 track each.
+  stacks now land on one free M6 track each, but run 14 still has 2,517
+  exceptions, so most of the stepping has another cause, not yet found.
 * Clock-pin slew, skew and list-bank spread. Gates with 15 or 16 registers
   drove them directly, and the banks hung on different leaves. Gates now
   drive 12 at most and the banks are sized to within 8 ps (run record
-  "Clock-tree leaves from the slew budget").
+  "Clock-tree leaves from the slew budget"). Routed, the bank spread passes
+  (8.5 ps) and clock-pin slew misses fell from 328 to about 29 pins, but clk
+  skew is 92.8 ps at SS.
 * Setup after extraction. The route stage repairs with margins measured on
   run 10, and the ECO swaps cell flavours on extracted parasitics (run
   record "Flavour-swap ECO on extracted parasitics": -39.5 to -13.5 ps on
