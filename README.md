@@ -12,9 +12,8 @@ It also carries the pipeline's 512-bit metadata bus through two flop stages.
 
 ![Routed layout: macro wall on the south edge, logic band above it, routing on M2 to M7](doc/images/mre_routed.png)
 
-The picture is the routed design of run 9 (run record "Clean-checkout
-sign-off and route-stage repair", section 1), the last routed picture
-committed, drawn
+The picture is the routed design of run 14 (run record "Closure run on the
+final RTL"), drawn
 with KLayout from `build/mre/6_final.def` by `flow/route_image.py`: macros
 in grey, wires coloured by layer from M2 (blue) to M7 (yellow), with M6
 (red) crossing the macro wall east-west. The supply mesh and the cells are
