@@ -50,9 +50,16 @@ BANK_SPREAD_LIMIT    = 20
 CLOCK_PIN_SLEW       = 60
 PIN_ACCESS_REACH     = 1.0
 
-# ECO
+# ECO (flow/eco.tcl). Clock leaves whose worst register clock pin is over
+# ECO_CLOCK_SLEW (ps, slow corner, extracted) are split or their buffers
+# moved; registers within ECO_CLUSTER_REACH (um) form one group. Slew and
+# hold are repaired with ECO_SLEW_MARGIN (%) and ECO_HOLD_MARGIN (ps).
 ECO_BUILD            = $(BUILD)/eco
 ECO_SETUP_MARGIN     = 5
+ECO_CLOCK_SLEW       = 54
+ECO_CLUSTER_REACH    = 20
+ECO_SLEW_MARGIN      = 20
+ECO_HOLD_MARGIN      = 10
 
 # Sign-off and the own checks read the ECO's final views
 FINAL_BUILD          = $(ECO_BUILD)
@@ -63,7 +70,7 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   CTS_MACRO_UPSIZE CTS_SMALL_GATE CTS_SMALL_GATE_SINKS CTS_GATE_LEAF_SINKS CTS_LEAF_GROUP CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_DELAY_ROUNDS CTS_DELAY_STEP CTS_BANK_TOLERANCE CTS_BANK_SIZES \
   SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
   ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
-  CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN
+  CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_HOLD_MARGIN
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
 .PHONY: cts route finish eco check-skew check-vt rules-report checks-selftest
@@ -94,13 +101,17 @@ finish: route
 	    $(BUILD)/6_final.gds -- \
 	  $(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
 
-# The ECO swaps cell flavours on the routed database against its extracted
-# parasitics and writes its own final views under $(ECO_BUILD). Sign-off and
-# the own checks read those.
+# The ECO mends clock leaves, slew and hold on the routed database against
+# its extracted parasitics, routes the changed nets again, swaps cell
+# flavours on the new extraction and writes its own final views under
+# $(ECO_BUILD). Sign-off and the own checks read those.
 eco: finish
 	@mkdir -p $(ECO_BUILD)/logs
 	$(STAMP) eco --inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) flow/eco.tcl flow/corners.tcl \
-	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN \
+	    flow/hold.tcl flow/padding.tcl \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_HOLD_MARGIN \
+	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS \
+	    HOLD_BUFFER_PERCENT \
 	  --outputs $(ECO_BUILD)/5_route.odb -- \
 	  env ECO_SOURCE=$(BUILD) BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/5_route.log flow/eco.tcl
 	BUILD=$(ECO_BUILD) $(STAMP) finish --inputs $(ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py \
