@@ -3,11 +3,12 @@
 # ---------------------------------------------------------------------------
 #
 # The routed and extracted database goes through two rounds:
-#   1. Placement changes judged on the extracted parasitics: long clock
-#      leaves split or their buffers moved to their registers, slew repair
-#      with scan enable freed, hold repair. The changed cells are legalized
-#      with every other cell locked, their nets lose their wires and are
-#      routed again, globally and then in detail.
+#   1. Changes judged on the extracted parasitics: a balancing delay buffer
+#      taken out ahead of a clock gate whose registers are the latest, long
+#      clock leaves split or their buffers moved to their registers, slew
+#      repair with scan enable freed, hold repair. The changed cells are
+#      legalized with every other cell locked, their nets are routed again
+#      globally, and the whole block again in detail on its guides.
 #   2. Extraction of the result, then L-to-SL flavour swaps on paths short of
 #      the setup margin. A swap keeps the footprint and the pins, so the
 #      routing stands and the extracted parasitics stay exact.
@@ -57,25 +58,11 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Each cell's master, place and orientation, and each pin's net, before the
-# changes
-proc pin_nets {block} {
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
-      }
-    }
-  }
-  return $nets
-}
+# Each cell's master, place and orientation before the changes
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-set nets_before [pin_nets $block]
 
 global_route -start_incremental
 
@@ -202,6 +189,135 @@ foreach net [$block getNets] {
   lappend leaves [list $net $driver $sinks $worst]
 }
 
+# --- Skew trim --------------------------------------------------------------
+#
+# The tree step put delay buffers ahead of clock gates to balance the gated
+# branches. Where a gate's registers now arrive later than the clock's
+# earliest register by more than ECO_SKEW_TARGET at the slow corner, its
+# delay buffer is taken out and the gate fed from the buffer's input net
+# (run 14: the gate of context 0's counter, whose twelve registers arrived
+# at 328 to 340 ps against 247 ps for the earliest). Registers on leaves
+# that the next step mends are left out of the judgement, since their
+# lateness comes from their leaf's wire.
+
+# Arrival of the rising edge of clk at a pin at the slow corner, midway
+# between early and late (ps), or "" if none
+proc slow_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set values {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+        lappend values [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+}
+
+proc is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match SDF* $name] || [string match *DFF* $name]}]
+}
+
+# Registers below a clock tree cell
+proc tree_registers {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      if {[is_register $cell]} {
+        lappend found $load
+      } elseif {![$cell isBlock]} {
+        set found [concat $found [tree_registers $cell]]
+      }
+    }
+  }
+  return $found
+}
+
+set mended {}
+foreach leaf $leaves {
+  lassign $leaf net driver
+  if {![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    foreach sink [lindex $leaf 2] {
+      dict set mended [$sink getName] 1
+    }
+  }
+}
+set earliest ""
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} {
+    continue
+  }
+  set arrival [slow_arrival [sta::find_pin [[$inst findITerm CLK] getName]]]
+  if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+    set earliest $arrival
+  }
+}
+if {$earliest eq ""} {
+  error "ECO: no clk arrival at any register"
+}
+set trimmed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_delay_* [$inst getName]]} {
+    continue
+  }
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  set loads {}
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] != 1 || ![string match ICG* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set gate [[lindex $loads 0] getInst]
+  set latest ""
+  foreach register [tree_registers $gate] {
+    if {[dict exists $mended [$register getName]]} {
+      continue
+    }
+    set arrival [slow_arrival [sta::find_pin [$register getName]]]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq "" || $latest - $earliest <= $::env(ECO_SKEW_TARGET)} {
+    continue
+  }
+  set clock_pin [lindex $loads 0]
+  $clock_pin disconnect
+  $clock_pin connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr trimmed
+  puts "ECO skew trim: [$gate getName] latest register [format %.1f $latest] ps against\
+        [format %.1f $earliest] ps, its delay buffer taken out"
+}
+puts "ECO skew trim: $trimmed delay buffers taken out"
+
 foreach leaf $leaves {
   lassign $leaf net driver sinks worst
   set inst [$driver getInst]
@@ -281,50 +397,27 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net of a changed cell, and every net that gained or lost a pin, loses
-# its wires and is routed again. A net that kept an old wire would miss its
-# new pins or run over pins that are no longer its own.
+# Every signal and clock net loses its wires and is routed again in detail
+# on its guides (the route stage's, and the global router's new ones for the
+# changed nets). With the other nets' wires kept, the detailed router found
+# no access point on pins next to them (DRT-1231 on a scan enable pin), and
+# its first pass took as long as a full route anyway.
 set changed 0
-set rerouted [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq
+  if {![dict exists $before $name] || [dict get $before $name] ne
       [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set rerouted [$net getName] 1
-    }
-  }
-}
-set nets_after [pin_nets $block]
-dict for {pin net} $nets_before {
-  if {![dict exists $nets_after $pin] || [dict get $nets_after $pin] ne $net} {
-    dict set rerouted $net 1
-  }
-}
-dict for {pin net} $nets_after {
-  if {![dict exists $nets_before $pin] || [dict get $nets_before $pin] ne $net} {
-    dict set rerouted $net 1
+    incr changed
   }
 }
 set destroyed 0
-foreach name [dict keys $rerouted] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    dict unset rerouted $name
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "ECO placement: $changed cells new, moved or resized; [dict size $rerouted] nets routed again ($destroyed wires removed)"
+puts "ECO placement: $changed cells new, moved or resized; wires of $destroyed nets removed"
 
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/congestion_eco.rpt
