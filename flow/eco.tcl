@@ -429,7 +429,7 @@ global_route -end_incremental -allow_congestion \
 # Checkpoint ahead of detailed routing, for a restart
 write_db $build/eco_placed.odb
 
-set_thread_count $::env(THREADS)
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
   -output_drc      $build/reports/eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
