@@ -64,8 +64,16 @@ ECO_SLEW_MARGIN      = 20
 ECO_HOLD_MARGIN      = 10
 ECO_SKEW_TARGET      = 75
 
-# Sign-off and the own checks read the ECO's final views
-FINAL_BUILD          = $(ECO_BUILD)
+# Hold ECO (flow/eco_hold.tcl) on the ECO's routed and extracted database:
+# slew repaired with HOLD_ECO_SLEW_MARGIN (%), hold with HOLD_ECO_MARGIN (ps); nets with a guide within
+# ECO_ACCESS_REACH (um) of a rerouted net's cells are routed again too.
+HOLD_ECO_BUILD       = $(BUILD)/eco_hold
+HOLD_ECO_MARGIN      = 8
+HOLD_ECO_SLEW_MARGIN = 50
+ECO_ACCESS_REACH     = 1.0
+
+# Sign-off and the own checks read the hold ECO's final views
+FINAL_BUILD          = $(HOLD_ECO_BUILD)
 
 SDC_SHIFT ?= constraints/mre_shift.sdc
 
@@ -73,10 +81,11 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   CTS_MACRO_UPSIZE CTS_SMALL_GATE CTS_SMALL_GATE_SINKS CTS_GATE_LEAF_SINKS CTS_LEAF_GROUP CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_DELAY_ROUNDS CTS_DELAY_STEP CTS_BANK_TOLERANCE CTS_BANK_SIZES \
   SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
   ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
-  CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SKEW_TARGET
+  CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SKEW_TARGET \
+  HOLD_ECO_MARGIN HOLD_ECO_SLEW_MARGIN ECO_ACCESS_REACH
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
-.PHONY: cts route finish eco check-skew check-vt rules-report checks-selftest
+.PHONY: cts route finish eco eco-hold check-skew check-vt rules-report checks-selftest
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -123,11 +132,29 @@ eco: finish
 	    $(ECO_BUILD)/6_final.gds -- \
 	  env BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/6_final.log flow/finish.tcl
 
+# The hold ECO repairs hold on the first ECO's extraction, routes the changed
+# nets, extracts again, swaps flavours where setup is short, and writes the
+# final views under $(HOLD_ECO_BUILD).
+eco-hold: eco
+	@mkdir -p $(HOLD_ECO_BUILD)/logs
+	$(STAMP) eco_hold --inputs $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_hold.tcl \
+	    flow/corners.tcl flow/hold.tcl flow/padding.tcl \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN HOLD_ECO_MARGIN HOLD_ECO_SLEW_MARGIN ECO_ACCESS_REACH \
+	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
+	    HOLD_BUFFER_PERCENT \
+	  --outputs $(HOLD_ECO_BUILD)/5_route.odb -- \
+	  env ECO_SOURCE=$(ECO_BUILD) BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/5_route.log flow/eco_hold.tcl
+	BUILD=$(HOLD_ECO_BUILD) $(STAMP) finish --inputs $(HOLD_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py \
+	  --vars PLATFORM THREADS FILL_CELLS \
+	  --outputs $(HOLD_ECO_BUILD)/6_final.odb $(HOLD_ECO_BUILD)/6_final.def $(HOLD_ECO_BUILD)/6_final.v $(HOLD_ECO_BUILD)/6_final.spef \
+	    $(HOLD_ECO_BUILD)/6_final.gds -- \
+	  env BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/6_final.log flow/finish.tcl
+
 # ---------------------------------------------------------------------------
 # Layout checks
 # ---------------------------------------------------------------------------
 
-check-skew: eco
+check-skew: eco-hold
 	@status=0; \
 	for mode in func shift; do \
 	  SKEW_MODE=$$mode BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/clock_skew_$$mode.log checks/clock_skew.tcl || status=1; \
@@ -135,14 +162,14 @@ check-skew: eco
 	cat $(FINAL_BUILD)/reports/clock_skew_func.txt $(FINAL_BUILD)/reports/clock_skew_shift.txt > $(FINAL_BUILD)/reports/clock_skew.txt; \
 	exit $$status
 
-check-vt: eco
+check-vt: eco-hold
 	python3 checks/vt_mix.py $(FINAL_BUILD)/6_final.def $(SLVT_LIMIT) $(FINAL_BUILD)/reports/vt_mix.txt
 
-rules-report: eco
+rules-report: eco-hold
 	BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/rules_report.log checks/rules_report.tcl
 
 # Each check must reject a broken copy of the final layout.
-checks-selftest: eco
+checks-selftest: eco-hold
 	@mkdir -p $(FINAL_BUILD)/selftest
 	SELFTEST_CASE=rules BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/selftest_rules.log checks/selftest_inputs.tcl
 	SELFTEST_CASE=skew BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/selftest_skew.log checks/selftest_inputs.tcl

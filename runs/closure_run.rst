@@ -95,9 +95,73 @@ fields, 18 ``copy_stage_data``, 15 ``node_port``), against 328 at TT in run 10.
 The trunk exceptions fell from 2,923 to 2,517 only, mostly M5 (1,047) and V5
 (483), so the one-track landings were not the main cause of the stepping.
 
-5 Not reached
--------------
+5 Sign-off with the flavour-swap ECO
+------------------------------------
 
-The ECO, the sign-off run, the own checks under make and the views had not
-run when this record was written. The last complete sign-off stays
-run 10's (run record "Clean-checkout sign-off and route-stage repair").
+The make process was stopped by the end of a session after the ECO and the
+finish of its views, during ``signoff run``. ``make signoff`` was run again
+from the same checkout (moved to ``96934e5``, documents only), skipped every
+stage by its stamps and ran sign-off on the ECO's views. The ECO (flavour
+swaps only) took setup at SS from -46.2 ps to -1.7 ps with 415 swaps in
+eight rounds; hold at FF stayed at -7.4 ps.
+
+Sign-off (``signoff 1.6d``, recorded) left three classes open. Every other
+class passed: placement, size, design, structure, grid, bench, macros,
+crossings, coverage, equivalence, parasitics, corners, LVS, power, gate
+simulation, IR drop, routing, mutants, exceptions, constraints, DRC and the
+SDC.
+
+==========  ===================================================================
+Class       Result
+==========  ===================================================================
+slack       setup -1.7 ps at SS in func, one endpoint
+            (``u_walker.node_context[4]`` to ``u_scheduler.switch_follow``);
+            hold -7.4 ps at FF, one endpoint
+            (``u_meta_pipe.stage1_data[129]`` to ``meta_out_data[129]``,
+            its capture leaf buffer 63 ps slower than the launch leaf's)
+electrical  slew over 320 ps at 64 pins at SS, 50 at TT, 82 at FF; 47 of them
+            scan enable pins (worst 504 ps, on a chain of BUFx24 buffers with
+            40 to 69 loads each)
+clocks      clock-pin slew over 60 ps at 21 of 7,671 pins at TT (worst 151 ps
+            on ``u_walker.node_port``)
+==========  ===================================================================
+
+Causes, read from the reports and the database:
+
+- Scan enable slew: the functional constraints hold ``scan_en`` at 0 by case
+  analysis, and the route stage's slew repair passes no slew through a
+  constant net, so the scan enable tree was never judged after the first
+  repair. Its far pins read 0.5 ns once extracted.
+- Clock-pin slew: twelve leaf nets drive registers in two groups 20 to 80 um
+  apart, or from a buffer far from its only group (``u_walker.node_clk``:
+  buffer at x = 126 um, its six registers at x = 42 um). Routed on M2 to M5,
+  such a leaf gives 56 to 155 ps at the slow corner. Eleven are buffer
+  leaves of the tree builder; one is the clock gate of context 0's counter
+  (ICGx4 on twelve registers, 77 ps).
+- clk skew (own check, 92.8 ps at SS): the latest registers are context 0's
+  counter (328 to 340 ps, behind four balancing buffers, a delay buffer and
+  the overloaded gate) and the walker's node port (334 ps, the long leaf
+  above); the earliest are the rewrite copy stage's (247 ps).
+- Hold: the one miss is a short path whose capture leaf is slower than its
+  launch leaf.
+
+The next record ("ECO of clock leaves, slew and hold", run 15) takes these
+at their causes on this database.
+
+6 Trunk wiring below M6
+-----------------------
+
+The guides that the global router wrote for the trunk nets already hold the
+M4 and M5 runs that the rules report lists: ``clknet_0_clk`` runs 17 um on M4
+between its driver and ``clkbuf_1_1__f_clk``. A global route of the tree
+database from scratch with the route stage's settings (probe, not adopted)
+gave 34 of 303 trunk nets guides longer than 1 um on M4 or M5 (179 guides);
+the route stage's own guides, after repair, 42 nets (279 guides). In the
+global router's source (read, not traced net by net here) the clock layer
+range of ``set_routing_layers -clock`` lets a net go below it where the
+range has no room; signals share M6 and M7 (less the reserved quarter),
+most of all across the macro wall. The gcell capacities along the runs were
+not read. The supply landings were not the main cause. Keeping trunks
+on M6 and M7 needs room held for them there (trunks routed before the
+signals, or signals kept off the trunk cells), which means a new route
+stage. None was run.
