@@ -107,7 +107,7 @@ route: cts
 	  $(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
 
 finish: route
-	$(STAMP) finish --inputs $(BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py \
+	$(STAMP) finish --inputs $(BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
 	  --vars PLATFORM THREADS FILL_CELLS \
 	  --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef \
 	    $(BUILD)/6_final.gds -- \
@@ -126,7 +126,7 @@ eco: finish
 	    HOLD_BUFFER_PERCENT \
 	  --outputs $(ECO_BUILD)/5_route.odb -- \
 	  env ECO_SOURCE=$(BUILD) BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/5_route.log flow/eco.tcl
-	BUILD=$(ECO_BUILD) $(STAMP) finish --inputs $(ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py \
+	BUILD=$(ECO_BUILD) $(STAMP) finish --inputs $(ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
 	  --vars PLATFORM THREADS FILL_CELLS \
 	  --outputs $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef \
 	    $(ECO_BUILD)/6_final.gds -- \
@@ -144,7 +144,7 @@ eco-hold: eco
 	    HOLD_BUFFER_PERCENT \
 	  --outputs $(HOLD_ECO_BUILD)/5_route.odb -- \
 	  env ECO_SOURCE=$(ECO_BUILD) BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/5_route.log flow/eco_hold.tcl
-	BUILD=$(HOLD_ECO_BUILD) $(STAMP) finish --inputs $(HOLD_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py \
+	BUILD=$(HOLD_ECO_BUILD) $(STAMP) finish --inputs $(HOLD_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
 	  --vars PLATFORM THREADS FILL_CELLS \
 	  --outputs $(HOLD_ECO_BUILD)/6_final.odb $(HOLD_ECO_BUILD)/6_final.def $(HOLD_ECO_BUILD)/6_final.v $(HOLD_ECO_BUILD)/6_final.spef \
 	    $(HOLD_ECO_BUILD)/6_final.gds -- \

@@ -54,11 +54,17 @@ set stream [open $build/objects/klayout.lyt w]
 puts -nonewline $stream $technology
 close $stream
 
+# KLayout extends a DEF path only at its ends, where the database extends
+# every segment; the stream reads a copy of the DEF in which the router's
+# short zero-extension end points are folded into their neighbours
+# (flow/def_paths.py says why this keeps the database's shapes).
+exec python3 flow/def_paths.py $build/6_final.def $build/objects/6_final_stream.def >@ stdout
+
 # The fakeram macros ship no layout, so they stay empty cells in the stream.
 set ::env(GDS_ALLOW_EMPTY) {fakeram_.*}
 exec klayout -zz \
   -rd design_name=mre \
-  -rd in_def=[file normalize $build/6_final.def] \
+  -rd in_def=[file normalize $build/objects/6_final_stream.def] \
   -rd in_files=[list [file normalize $platform/gds/asap7sc7p5t_28_L_220121a.gds] [file normalize $platform/gds/asap7sc7p5t_28_SL_220121a.gds]] \
   -rd seal_file= \
   -rd layer_map= \
