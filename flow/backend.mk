@@ -64,13 +64,13 @@ ECO_SLEW_MARGIN      = 20
 ECO_HOLD_MARGIN      = 10
 ECO_SKEW_TARGET      = 75
 
-# Hold ECO (flow/eco_hold.tcl) on the ECO's routed and extracted database:
-# slew repaired with HOLD_ECO_SLEW_MARGIN (%), hold with HOLD_ECO_MARGIN (ps); nets with a guide within
-# ECO_ACCESS_REACH (um) of a rerouted net's cells are routed again too.
+# Hold ECO (flow/eco_hold.tcl, flow/eco_swaps.tcl) on the ECO's routed and
+# extracted database: slew repaired with HOLD_ECO_SLEW_MARGIN (%), hold with
+# HOLD_ECO_MARGIN (ps), the block routed again, flavour swaps on its
+# extraction.
 HOLD_ECO_BUILD       = $(BUILD)/eco_hold
-HOLD_ECO_MARGIN      = 8
+HOLD_ECO_MARGIN      = 15
 HOLD_ECO_SLEW_MARGIN = 50
-ECO_ACCESS_REACH     = 1.0
 
 # Sign-off and the own checks read the hold ECO's final views
 FINAL_BUILD          = $(HOLD_ECO_BUILD)
@@ -82,7 +82,7 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
   ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
   CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SKEW_TARGET \
-  HOLD_ECO_MARGIN HOLD_ECO_SLEW_MARGIN ECO_ACCESS_REACH
+  HOLD_ECO_MARGIN HOLD_ECO_SLEW_MARGIN
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
 .PHONY: cts route finish eco eco-hold check-skew check-vt rules-report checks-selftest
@@ -132,18 +132,20 @@ eco: finish
 	    $(ECO_BUILD)/6_final.gds -- \
 	  env BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/6_final.log flow/finish.tcl
 
-# The hold ECO repairs hold on the first ECO's extraction, routes the changed
-# nets, extracts again, swaps flavours where setup is short, and writes the
-# final views under $(HOLD_ECO_BUILD).
+# The hold ECO repairs slew and hold on the first ECO's extraction, routes
+# the block again, extracts, swaps flavours where setup is short, and writes
+# the final views under $(HOLD_ECO_BUILD).
 eco-hold: eco
 	@mkdir -p $(HOLD_ECO_BUILD)/logs
 	$(STAMP) eco_hold --inputs $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_hold.tcl \
-	    flow/corners.tcl flow/hold.tcl flow/padding.tcl \
-	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN HOLD_ECO_MARGIN HOLD_ECO_SLEW_MARGIN ECO_ACCESS_REACH \
+	    flow/eco_swaps.tcl flow/corners.tcl flow/hold.tcl flow/padding.tcl \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN HOLD_ECO_MARGIN HOLD_ECO_SLEW_MARGIN \
 	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
 	    HOLD_BUFFER_PERCENT \
 	  --outputs $(HOLD_ECO_BUILD)/5_route.odb -- \
-	  env ECO_SOURCE=$(ECO_BUILD) BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/5_route.log flow/eco_hold.tcl
+	  sh -c 'env ECO_SOURCE=$(ECO_BUILD) BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/5_route.log flow/eco_hold.tcl \
+	    && env SWAP_STEP=pick BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/5_swaps.log flow/eco_swaps.tcl \
+	    && env SWAP_STEP=apply BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/5_apply.log flow/eco_swaps.tcl'
 	BUILD=$(HOLD_ECO_BUILD) $(STAMP) finish --inputs $(HOLD_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
 	  --vars PLATFORM THREADS FILL_CELLS \
 	  --outputs $(HOLD_ECO_BUILD)/6_final.odb $(HOLD_ECO_BUILD)/6_final.def $(HOLD_ECO_BUILD)/6_final.v $(HOLD_ECO_BUILD)/6_final.spef \
