@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 import hashlib
 import os
+import re
 import subprocess
 import sys
 import time
@@ -34,11 +35,23 @@ def parse(argv):
 
 
 # The stamp covers file contents, variables and the command, never dates.
+# A SPEF carries the time it was written in its *DATE line, which is left out
+# of its content here, so that an unchanged extraction keeps the next stage.
+DATE_LINE = re.compile(rb"^\*DATE [^\n]*\n", re.MULTILINE)
+
+
+def content(name):
+    data = Path(name).read_bytes()
+    if name.endswith(".spef"):
+        data = DATE_LINE.sub(b"", data[:4096], count=1) + data[4096:]
+    return data
+
+
 def digest(inputs, names, command):
     sha = hashlib.sha256()
     for name in inputs:
         sha.update(name.encode() + b"\0")
-        sha.update(Path(name).read_bytes())
+        sha.update(content(name))
     for name in names:
         sha.update(f"{name}={os.environ.get(name, '')}\0".encode())
     sha.update("\0".join(command).encode())
