@@ -26,7 +26,8 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 11     global route        (trial)      -70.8     -1,211     -17.5     0         --     --         --          `clean_signoff`_
 12     global route        (trial)      -76.6     -13,062    -10.8     0         --     --         --          `clock_tree_trial`_
 13     clock tree          (trial)      -2.2      -6.7       +14.4     --        --     --         --          `clock_tree_leaves`_
-14     global route        0507ac7      -25.0     -228       -1.5      0         --     37,593     5,839       `closure_run`_
+14     GDS, sign-off       0507ac7      -1.7      -1.7       -7.4      0         0      48,518     7,165       `closure_run`_
+15     ECO on run 14       d5547a5      -0.7      -0.7       -10.4     0         0      48,621     7,177       `eco_closure`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -37,10 +38,16 @@ tree database, and run 12 a clock tree built with M3 wire estimates and
 at global route. Run 13 is the flow's clock tree with the new leaf structure
 and power grid on run 10's synthesized netlist, stopped after the tree stage.
 Run 14 is ``make signoff`` from a clean checkout of the closing RTL (commit
-``0507ac7``; its flow inputs are those of ``b8949bd``); its figures are those
-at global route after the route stage's repair with a 40 ps margin, and its
-detailed route was running when this table was written. Its cells and area
-are at placement.
+``0507ac7``; its flow inputs are those of ``b8949bd``), judged by sign-off on
+its flavour-swap ECO's views; at global route after the route stage's repair
+it read -25.0 ps (TNS -228 ps) and hold -1.5 ps, with 37,593 cells
+(5,839 um2) at placement. Run 15 is the ECO stage of ``d5547a5`` on run 14's
+routed database (clock leaves, slew, hold, a full detailed reroute and
+flavour swaps), judged by sign-off; its router left no violation, but
+sign-off's DRC, routing and LVS classes failed because its database had
+lost the router's patch shapes (run record "ECO of clock leaves, slew and
+hold"). From run 14 on, cells are standard cells without tap, fill or decap
+in the final database, and area is sign-off's cell area.
 
 Cells are standard cells without tap, fill or decap. Runs 5 to 7 time
 propagated clocks; runs 5 and 6 use placement and global-route estimates,
@@ -64,3 +71,4 @@ standard cells and 12,640 um2 of macros in a core of 215.460 x 153.630 um.
 .. _clock_tree_trial: clock_tree_trial.rst
 .. _clock_tree_leaves: clock_tree_leaves.rst
 .. _closure_run: closure_run.rst
+.. _eco_closure: eco_closure.rst

@@ -1,0 +1,116 @@
+==============================================
+ECO of clock leaves, slew and hold (runs 15, 16)
+==============================================
+
+1 Runs
+------
+
+Both runs start from run 14's routed and extracted database (run record
+"Closure run on the final RTL"), in the same checkout and build folder, by
+``make signoff SIGNOFF_FLAGS=--record THREADS=8``; every stage up to the
+route stage was skipped by its stamp.
+
+- Run 15 is the ECO stage of ``d5547a5`` (``flow/eco.tcl``), judged by a
+  complete sign-off run and the own skew script.
+- Run 16 adds the hold ECO stage (``flow/eco_hold.tcl`` and
+  ``flow/eco_swaps.tcl``) on run 15's database, and the GDS stream from a DEF
+  copy (``flow/def_paths.py``).
+
+Before run 16, the change to the finish stage's inputs ran finish again on
+run 14's database. Its database came out byte for byte the same, but its
+SPEF differed in its ``*DATE`` line, so the ECO stage's stamp no longer
+matched and the stamp tool removed it. Stamps now leave that line out
+(``f5f8341``), and the ECO stage's stamp was written again by hand with the
+digest that ``flow/stamp.py`` computes for the unchanged inputs, so that
+run 15's outputs stand as the ECO stage's. No other stamp was touched.
+
+2 Run 15: the first ECO
+-----------------------
+
+Steps and figures from the ECO log, at the slow corner for setup and the
+fast for hold, on run 14's extraction unless noted.
+
+=====================  ===================================================================
+Step                   Result
+=====================  ===================================================================
+start                  setup -46.2 ps, hold -7.5 ps (run 14 before its flavour swaps)
+skew trim              one delay buffer taken out, ahead of context 0's counter gate
+                       (latest register 339.8 ps against 247.0 ps)
+clock leaves           12 leaves over 54 ps: 11 buffers moved to their registers,
+                       7 copies for second groups, one gate from ICGx4 to ICGx5
+slew                   89 nets over the limit with scan enable freed, 79 buffers
+hold                   19 endpoints, 18 hold buffers (margin 10 ps)
+legalization           119 cells new, moved or resized; largest move 17 um
+detailed route         the whole block on its guides: 21,591 violations after the
+                       first pass, 0 after the eighth, about 55 minutes at 12 threads
+extraction             setup -48.1 ps, hold -10.4 ps
+flavour swaps          430 in eight rounds: setup -1.3 ps, hold -10.4 ps
+=====================  ===================================================================
+
+Sign-off on run 15's views:
+
+==========  ===================================================================
+Class       Result
+==========  ===================================================================
+clocks      passes: no clock pin over 60 ps at TT (run 14: 21); the pending
+            row is to be removed
+slack       setup -0.7 ps at SS (``meta_in_data[287]`` into
+            ``u_meta_pipe.stage1_data[287]``, a 576 ps input slew); hold
+            -10.4 ps at FF on nine endpoints, the worst into
+            ``u_contexts.g_context[23].pointer[4]/SI``, whose leaf the ECO
+            split (capture clock 81 ps after launch)
+electrical  55 pins over 320 ps at SS: 40 scan enable pins, 14 metadata
+            stage-1 data inputs and one buffer input
+LVS         13 database wires missing from the GDS, all on M2 (section 4)
+DRC         15,902 V1 enclosures by M2 short, 2,148 M3 and 376 M2 corner
+            spacings, 9 V1 spacings, 4 M4 spacings (section 4)
+routing     the router's own corner-spacing rules broken on M2 to M5 (7,541
+            places), the same cause as DRC
+==========  ===================================================================
+
+Every other class passed. Standard cells (no tap, fill or decap): 48,621
+(run 14 routed: 48,518); cell area 7,176.8 um2 by sign-off; power 103.3 mW.
+
+The own skew script (func) read clk skew 109.8 ps at SS (run 14: 92.8 ps),
+97.7 ps at TT and 90.8 ps at FF. The latest registers are the walker's node
+port and credit registers, 358 ps at SS (run 14: 334 ps): their leaf buffer
+now sits beside them, 85 um west of its parent buffer, and the parent net
+carries that distance. Every other register arrives by 323 ps; the earliest
+at 249 ps. Context 0's counter, the run-14 outlier, no longer sets the
+latest arrival.
+
+3 Causes found in run 15
+------------------------
+
+- Hold: the ECO repaired hold before its detailed route, while the moved and
+  copied leaf buffers' nets had no wire (the repair read them as wire-load
+  estimates). Once routed, the split leaves' registers moved by up to 20 ps.
+- Slew: the repair judged its new buffers' nets without wire too, and the
+  kit's wire model reads the scan enable and metadata nets about 1.6 times
+  faster than their extraction.
+- DRC and routing: the ECO extracted in its own session after the detailed
+  route and then wrote the database. Extraction drops the router's patch
+  shapes from the database: run 14's DEF holds 80,586 patch rectangles, run
+  15's none. The finish stage already writes its views before extracting for
+  that reason; the ECO did not.
+- LVS: OpenROAD extends every segment of a routed path by half its width
+  unless the point says otherwise; KLayout's DEF reader extends a path only
+  at its two ends. Where the router ended a path with a zero-extension point
+  3 nm past the one before it, the segment before stuck out 6 nm beyond that
+  end in the database and not in the GDS (on ``net9149`` at 135.654 um,
+  read in both). Run 15's DEF has 15 such ends, run 14's three.
+
+4 Run 16: the hold ECO
+----------------------
+
+The hold ECO reads run 15's final database and extraction, repairs slew
+(margin 50%, scan enable freed) and hold (margin 15 ps) on that extraction,
+legalizes the new cells with every other cell locked, routes the whole
+block again on its guides and writes the routed database before any
+extraction. A second session extracts it and picks the flavour swaps, a
+third applies them to the routed database. The finish stage streams the GDS
+from a DEF copy in which ends as above are folded into the point before
+(14 ends in run 15's DEF; the GDS then holds the database's shapes at the
+two reported places checked).
+
+The run was in progress when this record was written.
