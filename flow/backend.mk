@@ -50,30 +50,36 @@ BANK_SPREAD_LIMIT    = 20
 CLOCK_PIN_SLEW       = 60
 PIN_ACCESS_REACH     = 1.0
 
-# ECO (flow/eco.tcl). Clock leaves whose worst register clock pin is over
-# ECO_CLOCK_SLEW (ps, slow corner, extracted) are split or their buffers
-# moved; registers within ECO_CLUSTER_REACH (um) form one group. Slew and
-# hold are repaired with ECO_SLEW_MARGIN (%) and ECO_HOLD_MARGIN (ps). A clock
-# gate's delay buffer is taken out where its registers arrive more than
-# ECO_SKEW_TARGET (ps) after the clock's earliest register at the slow corner.
+# ECO (flow/eco.tcl): L-to-SL flavour swaps on paths below ECO_SETUP_MARGIN
+# (ps) on the routed database with its extracted parasitics. This is the
+# stage that sign-off and the own checks read.
 ECO_BUILD            = $(BUILD)/eco
 ECO_SETUP_MARGIN     = 5
+
+# Leaf ECO (flow/eco_leaves.tcl, run 15, not in the sign-off path): clock
+# leaves whose worst register clock pin is over ECO_CLOCK_SLEW (ps, slow
+# corner) are split or their buffers moved (registers within
+# ECO_CLUSTER_REACH um form one group); slew and hold repaired with
+# ECO_SLEW_MARGIN (%) and ECO_HOLD_MARGIN (ps); a clock gate's delay buffer
+# taken out where its registers arrive more than ECO_SKEW_TARGET (ps) after
+# the earliest register; the block routed again in detail.
+LEAF_ECO_BUILD       = $(BUILD)/eco_leaves
 ECO_CLOCK_SLEW       = 54
 ECO_CLUSTER_REACH    = 20
 ECO_SLEW_MARGIN      = 20
 ECO_HOLD_MARGIN      = 10
 ECO_SKEW_TARGET      = 75
 
-# Hold ECO (flow/eco_hold.tcl, flow/eco_swaps.tcl) on the ECO's routed and
-# extracted database: slew repaired with HOLD_ECO_SLEW_MARGIN (%), hold with
-# HOLD_ECO_MARGIN (ps), the block routed again, flavour swaps on its
-# extraction.
+# Hold ECO (flow/eco_hold.tcl, flow/eco_swaps.tcl, run 16, not in the
+# sign-off path) on the leaf ECO's database: slew repaired with
+# HOLD_ECO_SLEW_MARGIN (%), hold with HOLD_ECO_MARGIN (ps), the block routed
+# again, flavour swaps on its extraction.
 HOLD_ECO_BUILD       = $(BUILD)/eco_hold
 HOLD_ECO_MARGIN      = 15
 HOLD_ECO_SLEW_MARGIN = 50
 
-# Sign-off and the own checks read the hold ECO's final views
-FINAL_BUILD          = $(HOLD_ECO_BUILD)
+# Sign-off and the own checks read the ECO's final views
+FINAL_BUILD          = $(ECO_BUILD)
 
 SDC_SHIFT ?= constraints/mre_shift.sdc
 
@@ -85,7 +91,7 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   HOLD_ECO_MARGIN HOLD_ECO_SLEW_MARGIN
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
-.PHONY: cts route finish eco eco-hold check-skew check-vt rules-report checks-selftest
+.PHONY: cts route finish eco eco-leaves eco-hold check-skew check-vt rules-report checks-selftest
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -113,17 +119,13 @@ finish: route
 	    $(BUILD)/6_final.gds -- \
 	  $(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
 
-# The ECO mends clock leaves, slew and hold on the routed database against
-# its extracted parasitics, routes the changed nets again, swaps cell
-# flavours on the new extraction and writes its own final views under
-# $(ECO_BUILD). Sign-off and the own checks read those.
+# The ECO swaps cell flavours on the routed database against its extracted
+# parasitics and writes its own final views under $(ECO_BUILD). Sign-off and
+# the own checks read those.
 eco: finish
 	@mkdir -p $(ECO_BUILD)/logs
 	$(STAMP) eco --inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) flow/eco.tcl flow/corners.tcl \
-	    flow/hold.tcl flow/padding.tcl \
-	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SKEW_TARGET \
-	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
-	    HOLD_BUFFER_PERCENT \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN \
 	  --outputs $(ECO_BUILD)/5_route.odb -- \
 	  env ECO_SOURCE=$(BUILD) BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/5_route.log flow/eco.tcl
 	BUILD=$(ECO_BUILD) $(STAMP) finish --inputs $(ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
@@ -132,18 +134,40 @@ eco: finish
 	    $(ECO_BUILD)/6_final.gds -- \
 	  env BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/6_final.log flow/finish.tcl
 
-# The hold ECO repairs slew and hold on the first ECO's extraction, routes
-# the block again, extracts, swaps flavours where setup is short, and writes
-# the final views under $(HOLD_ECO_BUILD).
-eco-hold: eco
+# The leaf ECO (run 15) mends clock leaves, slew and hold on the routed
+# database, routes the block again and swaps flavours, under
+# $(LEAF_ECO_BUILD). Its in-session extraction drops the router's patch
+# shapes before it writes the database (run record "ECO of clock leaves,
+# slew and hold"), so it is kept out of the sign-off path.
+eco-leaves: finish
+	@mkdir -p $(LEAF_ECO_BUILD)/logs
+	$(STAMP) eco_leaves --inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) flow/eco_leaves.tcl flow/corners.tcl \
+	    flow/hold.tcl flow/padding.tcl \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SKEW_TARGET \
+	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
+	    HOLD_BUFFER_PERCENT \
+	  --outputs $(LEAF_ECO_BUILD)/5_route.odb -- \
+	  env ECO_SOURCE=$(BUILD) BUILD=$(LEAF_ECO_BUILD) $(OPENROAD) -log $(LEAF_ECO_BUILD)/logs/5_route.log flow/eco_leaves.tcl
+	BUILD=$(LEAF_ECO_BUILD) $(STAMP) finish --inputs $(LEAF_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
+	  --vars PLATFORM THREADS FILL_CELLS \
+	  --outputs $(LEAF_ECO_BUILD)/6_final.odb $(LEAF_ECO_BUILD)/6_final.def $(LEAF_ECO_BUILD)/6_final.v $(LEAF_ECO_BUILD)/6_final.spef \
+	    $(LEAF_ECO_BUILD)/6_final.gds -- \
+	  env BUILD=$(LEAF_ECO_BUILD) $(OPENROAD) -log $(LEAF_ECO_BUILD)/logs/6_final.log flow/finish.tcl
+
+# The hold ECO (run 16) repairs slew and hold on the leaf ECO's extraction,
+# routes the block again, extracts, swaps flavours where setup is short, and
+# writes its final views under $(HOLD_ECO_BUILD). Run 16 came out at -699 ps
+# of setup (run record "ECO of clock leaves, slew and hold"), so it is kept
+# out of the sign-off path.
+eco-hold: eco-leaves
 	@mkdir -p $(HOLD_ECO_BUILD)/logs
-	$(STAMP) eco_hold --inputs $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_hold.tcl \
+	$(STAMP) eco_hold --inputs $(LEAF_ECO_BUILD)/6_final.odb $(LEAF_ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_hold.tcl \
 	    flow/eco_swaps.tcl flow/corners.tcl flow/hold.tcl flow/padding.tcl \
 	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN HOLD_ECO_MARGIN HOLD_ECO_SLEW_MARGIN \
 	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
 	    HOLD_BUFFER_PERCENT \
 	  --outputs $(HOLD_ECO_BUILD)/5_route.odb -- \
-	  sh -c 'env ECO_SOURCE=$(ECO_BUILD) BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/5_route.log flow/eco_hold.tcl \
+	  sh -c 'env ECO_SOURCE=$(LEAF_ECO_BUILD) BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/5_route.log flow/eco_hold.tcl \
 	    && env SWAP_STEP=pick BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/5_swaps.log flow/eco_swaps.tcl \
 	    && env SWAP_STEP=apply BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/5_apply.log flow/eco_swaps.tcl'
 	BUILD=$(HOLD_ECO_BUILD) $(STAMP) finish --inputs $(HOLD_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
@@ -156,7 +180,7 @@ eco-hold: eco
 # Layout checks
 # ---------------------------------------------------------------------------
 
-check-skew: eco-hold
+check-skew: eco
 	@status=0; \
 	for mode in func shift; do \
 	  SKEW_MODE=$$mode BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/clock_skew_$$mode.log checks/clock_skew.tcl || status=1; \
@@ -164,14 +188,14 @@ check-skew: eco-hold
 	cat $(FINAL_BUILD)/reports/clock_skew_func.txt $(FINAL_BUILD)/reports/clock_skew_shift.txt > $(FINAL_BUILD)/reports/clock_skew.txt; \
 	exit $$status
 
-check-vt: eco-hold
+check-vt: eco
 	python3 checks/vt_mix.py $(FINAL_BUILD)/6_final.def $(SLVT_LIMIT) $(FINAL_BUILD)/reports/vt_mix.txt
 
-rules-report: eco-hold
+rules-report: eco
 	BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/rules_report.log checks/rules_report.tcl
 
 # Each check must reject a broken copy of the final layout.
-checks-selftest: eco-hold
+checks-selftest: eco
 	@mkdir -p $(FINAL_BUILD)/selftest
 	SELFTEST_CASE=rules BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/selftest_rules.log checks/selftest_inputs.tcl
 	SELFTEST_CASE=skew BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/selftest_skew.log checks/selftest_inputs.tcl

@@ -2,7 +2,7 @@
 # eco_hold.tcl : hold ECO on the ECO's routed and extracted database
 # ---------------------------------------------------------------------------
 #
-# The first ECO (flow/eco.tcl) repairs hold before its detailed route, on
+# The leaf ECO (flow/eco_leaves.tcl) repairs hold before its detailed route, on
 # parasitics where its moved clock leaves have no wire yet. Once routed and
 # extracted, hold moved by up to 20 ps at the registers of the split leaves
 # (run 15: -10.4 ps at FF on nine endpoints). This stage repairs slew and

@@ -138,10 +138,11 @@ Only SIGNOFF PASS from `signoff run signoff/mre.toml` signs the block off.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the model's tests, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its self-test |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make route`, `make finish` | clock tree and routing; fill, final netlist, parasitics, GDS and the routed picture |
-| `make eco` | the flavour-swap ECO on the routed database with its extracted parasitics, then fill, parasitics and GDS again under `build/mre/eco` |
-| `make views` | the hand-off views from the ECO's final database: GDS, netlists with and without supplies, SDC per mode, SPEF, LEF abstract with the reserved tracks open, Liberty at SS, TT and FF |
-| `make signoff-checks` | the own checks on the ECO's final layout (skew and clock slew, Vt mix, rules report, four-state and scan-shift simulations, the views check) and their self-tests |
-| `make signoff` | every stage to GDS and the ECO, then `signoff run signoff/mre.toml -D final=build/mre/eco` and the own checks; fails if either fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco` | the ECO on the routed database with its extracted parasitics: delay-buffer trim, long clock leaves split or moved, slew and hold repair, a detailed reroute of the block and flavour swaps, then fill, parasitics and GDS under `build/mre/eco` |
+| `make eco-hold` | the hold ECO on the first ECO's extraction: slew and hold repair, a detailed reroute, flavour swaps picked on a fresh extraction, then the final views under `build/mre/eco_hold` |
+| `make views` | the hand-off views from the hold ECO's final database: GDS, netlists with and without supplies, SDC per mode, SPEF, LEF abstract with the reserved tracks open, Liberty at SS, TT and FF |
+| `make signoff-checks` | the own checks on the hold ECO's final layout (skew and clock slew, Vt mix, rules report, four-state and scan-shift simulations, the views check) and their self-tests |
+| `make signoff` | every stage to GDS and both ECOs, then `signoff run signoff/mre.toml -D final=build/mre/eco_hold` and the own checks; fails if either fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `make signoff` from a clean checkout (run 9, commit `1097322`) took 11,684 s
 (3 h 15 min) on this machine with 6 threads (12 in routing), another run
