@@ -26,8 +26,14 @@ import sys
 
 SHORT = 9  # DEF units (nm); the narrowest routing layers are 18 nm wide
 
-PAIR = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)(\s+)\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s+0\s*\)")
-LEADING = re.compile(r"((?:ROUTED|NEW)\s+\w+\s+)\(\s*(-?\d+)\s+(-?\d+)\s+0\s*\)(\s+)\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)")
+# A trailing pair counts only where a point or a via comes before it, so that
+# the segment before the short end exists; a two-point path is left alone.
+PAIR = re.compile(r"(\)|\b(?!M\d\b)[A-Za-z]\w*)(\s+)"
+                  r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)(\s+)\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s+0\s*\)")
+# A leading pair counts only where another point follows, so that a segment
+# after the short start exists.
+LEADING = re.compile(r"((?:ROUTED|NEW)\s+\w+\s+)\(\s*(-?\d+)\s+(-?\d+)\s+0\s*\)(\s+)"
+                     r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)(?=\s+\()")
 
 
 def fold(nets):
@@ -40,7 +46,7 @@ def fold(nets):
     # only where both are written out.
     def trailing(match):
         nonlocal folded
-        x0, y0, space, x1, y1 = match.groups()
+        before, gap, x0, y0, space, x1, y1 = match.groups()
         if x1 == "*" and y1 != "*" and y0 != "*":
             distance = abs(int(y1) - int(y0))
         elif y1 == "*" and x1 != "*" and x0 != "*":
@@ -49,7 +55,7 @@ def fold(nets):
             return match.group(0)
         if 0 < distance < SHORT:
             folded += 1
-            return f"( {x0} {y0} )"
+            return f"{before}{gap}( {x0} {y0} )"
         return match.group(0)
 
     nets = PAIR.sub(trailing, nets)
