@@ -19,9 +19,12 @@ multiple of 0.256 um. Signals route on M1 to M7, and M8 and M9 carry only the
 block's supply.
 
 Figures marked *run 10* were measured on the routed database of run 10
-(``build/mre``, commit ``7f99a65``). Run 10 is not signed off. It misses
-setup by 39.5 ps at SS and hold by 8.8 ps at FF, as the project's runs table
-records. These figures will be refreshed from the final run.
+(``build/mre``, commit ``7f99a65``, the earlier RTL). The last sign-off is
+run 17 (commit ``2e67886``, the closing RTL, the same routed database as
+run 14), which is not signed off either: it misses setup by 1.7 ps at SS
+and hold by 7.4 ps at FF, each on one endpoint, as the project's runs table
+records. The run-10 figures of sections 3 to 9 have not been refreshed from
+run 17.
 
 2 Hand-off views
 ----------------
@@ -332,8 +335,10 @@ used.
 
 The limitations that the chip team should know are listed below.
 
-* Run 10 is not signed off: setup misses by 39.5 ps at SS, hold by 8.8 ps at
-  FF, and the clock skew, clock-pin slew and clock-trunk rule are open.
+* The block is not signed off. Run 17 misses setup by 1.7 ps at SS and hold
+  by 7.4 ps at FF (one endpoint each), slew on 64 pins (mostly the scan
+  enable tree) and clock-pin slew on 21 pins; the clock skew (92.8 ps at SS)
+  and the clock-trunk rule are open.
 * A node that meets the walk limit and parks for lack of an output slot
   resumes only when its port has credit, although the walk-limit copy takes
   none. This weakness is open.

@@ -103,14 +103,63 @@ latest arrival.
 4 Run 16: the hold ECO
 ----------------------
 
-The hold ECO reads run 15's final database and extraction, repairs slew
+The hold ECO read run 15's final database and extraction, repaired slew
 (margin 50%, scan enable freed) and hold (margin 15 ps) on that extraction,
-legalizes the new cells with every other cell locked, routes the whole
-block again on its guides and writes the routed database before any
-extraction. A second session extracts it and picks the flavour swaps, a
-third applies them to the routed database. The finish stage streams the GDS
-from a DEF copy in which ends as above are folded into the point before
-(14 ends in run 15's DEF; the GDS then holds the database's shapes at the
-two reported places checked).
+legalized the new cells with every other cell locked, routed the whole block
+again on its guides and wrote the routed database before any extraction. A
+second session extracted it and picked the flavour swaps, a third applied
+them to the routed database. Figures from its logs (setup at SS, hold at
+FF):
 
-The run was in progress when this record was written.
+=====================  ===================================================================
+Step                   Result
+=====================  ===================================================================
+start                  setup -1.3 ps, hold -10.4 ps (run 15's final views)
+slew                   1,044 nets over the 50% margin; 1,203 buffers, 174 cells resized
+hold                   141 endpoints (worst -31.9 ps on the metadata stage-1 inputs
+                       once the slew buffers were in); 142 hold buffers, -7.6 ps left
+                       on wire-load estimates
+legalization           1,519 cells new, moved or resized; largest move 25.5 um
+detailed route         0 violations, about 64 minutes at 12 threads
+extraction             setup -777.0 ps (TNS -21,226 ps), hold +0.5 ps
+flavour swaps          662: setup -698.9 ps (TNS -15,731 ps), hold +0.6 ps
+=====================  ===================================================================
+
+No sign-off was run on it. The worst path, read with OpenSTA on the routed
+database and its extraction, runs from ``meta_in_data[14]`` through two new
+hold buffers (105 and 59 ps) and a new BUFx2 slew buffer (``wire20982``)
+that drives 98 fF of wire to ``u_meta_pipe.stage1_data[14]``: 642 ps of wire
+delay and a 1,917 ps slew at the register. The repair had judged every net
+it made by wire-load estimates, with no wire, and at a 50% margin it
+buffered over a thousand nets that were already within the limit once
+extracted. The stage is kept out of the sign-off path (``make eco-hold``).
+
+5 Run 17: back to the flavour-swap ECO
+--------------------------------------
+
+Sign-off and the own checks read the flavour-swap ECO of run 14 again
+(``flow/eco.tcl`` as at ``0507ac7``); the leaf ECO is ``make eco-leaves``
+and the hold ECO ``make eco-hold``. Run 17 is ``make signoff`` in the same build folder: every stage to the
+route stage was skipped by its stamp, and the ECO ran again on run 14's
+routed database with the same result (415 swaps; setup -1.68 ps, hold
+-7.44 ps on its extraction). Its first sign-off, at ``eb29c18``, failed LVS
+on two wires missing from the GDS: the first ``flow/def_paths.py`` had
+folded two-point paths into single points. The fold now needs a segment
+beyond the short end (none of run 14's ends qualifies), and sign-off ran
+again at ``2e67886``.
+
+6 What the next attempt needs
+-----------------------------
+
+- The leaf ECO brought every register clock pin within 60 ps (run 15); its
+  DRC, routing and LVS misses came from the dropped patch shapes and the
+  stream, both mended since in the hold ECO and the finish stage. The leaf
+  ECO itself still extracts before it writes; a run with that mended has
+  not been made.
+- Slew and hold repaired on an extraction must judge the nets they make by
+  their routes, not wire-load estimates: a global route of the changed nets
+  and ``estimate_parasitics -global_routing`` for those nets, or a second
+  detailed route and extraction before the hold repair.
+- The walker's node port registers lie 85 um west of their gate's tree; a
+  repeater on the parent net, or the registers placed with the rest of the
+  node register, is needed for the 80 ps skew.

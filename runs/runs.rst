@@ -28,6 +28,8 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 13     clock tree          (trial)      -2.2      -6.7       +14.4     --        --     --         --          `clock_tree_leaves`_
 14     GDS, sign-off       0507ac7      -1.7      -1.7       -7.4      0         0      48,518     7,165       `closure_run`_
 15     ECO on run 14       d5547a5      -0.7      -0.7       -10.4     0         0      48,621     7,177       `eco_closure`_
+16     ECO on run 15       0225e8c      -698.9    -15,731    +0.6      --        0      --         --          `eco_closure`_
+17     GDS, sign-off       2e67886      -1.7      -1.7       -7.4      0         0      48,518     7,165       `eco_closure`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -46,7 +48,10 @@ routed database (clock leaves, slew, hold, a full detailed reroute and
 flavour swaps), judged by sign-off; its router left no violation, but
 sign-off's DRC, routing and LVS classes failed because its database had
 lost the router's patch shapes (run record "ECO of clock leaves, slew and
-hold"). From run 14 on, cells are standard cells without tap, fill or decap
+hold"). Run 16 is the hold ECO on run 15's database; its figures are the
+ECO's own, on its extraction, since no sign-off was run on it. Run 17 is ``make signoff`` with the
+flavour-swap ECO back in the sign-off path, on run 14's routed database.
+From run 14 on, cells are standard cells without tap, fill or decap
 in the final database, and area is sign-off's cell area.
 
 Cells are standard cells without tap, fill or decap. Runs 5 to 7 time
