@@ -163,3 +163,14 @@ again at ``2e67886``.
 - The walker's node port registers lie 85 um west of their gate's tree; a
   repeater on the parent net, or the registers placed with the rest of the
   node register, is needed for the 80 ps skew.
+
+7 Run 17's own checks
+---------------------
+
+``make signoff`` ran the own checks after sign-off. The skew script read
+clk 92.8 ps at SS, 80.0 ps at TT and 76.6 ps at FF (limit 80 ps), the list
+banks 8.5 ps; the Vt mix 4.8% SLVT (2,340 of 48,518 standard cells). The
+rules report is committed as ``runs/rules_report_run17.txt`` (written by
+``checks/rules_report.tcl``; its header names the commit as ``2e67886-dirty``
+because ``signoff run --record`` had rewritten ``runs/signoff.csv`` in the
+checkout): 2,517 clock-trunk exceptions, padding and reserved tracks clean.

@@ -40,20 +40,20 @@ section 1).
 | First copy, edges after acceptance | at most 10 | 9 | sign-off bench, runs 14 and 17 |
 | Setup, both modes | no negative slack at SS | -1.7 ps in func (one endpoint); shift passes | runs 14 and 17 sign-off |
 | Hold, both modes | no negative slack at SS, TT, FF | -7.4 ps at FF (one endpoint) | runs 14 and 17 sign-off |
-| Skew, each clock, every corner | at most 80 ps | clk 92.8 ps at SS, 80.0 at TT, 76.5 at FF; apb_clk 18.6 ps at most | run 14, `checks/clock_skew.tcl` |
-| List-bank clock spread | at most 20 ps | 8.5 ps at SS | run 14, `checks/clock_skew.tcl` |
+| Skew, each clock, every corner | at most 80 ps | clk 92.8 ps at SS, 80.0 at TT, 76.6 at FF; apb_clk 18.6 ps at most | run 17, `make check-skew` |
+| List-bank clock spread | at most 20 ps | 8.5 ps at SS | run 17, `make check-skew` |
 | Clock-pin slew | at most 60 ps | 21 of 7,671 pins over at TT, worst 151 ps on `u_walker.node_port` | runs 14 and 17 sign-off |
 | Port skew | sign-off's limit | passes | runs 14 and 17 sign-off |
 | Slew and port buffers | Liberty's 320 ps; a buffer at each port | 64 pins over at SS (47 of them scan enable, worst 504 ps); every port buffered | runs 14 and 17 sign-off |
 | Placed cells | about 48,000 | 48,518 standard cells routed (7,165 um2 by sign-off), 37,593 at placement | run 14 |
 | Outline (frozen) | at most 34,089 um2, 217.9 x 156.45 um | die 217.888 x 156.448 um (34,088 um2), core 33,251 um2 | runs 14 and 17 sign-off |
-| SLVT share of standard cells | at most 25% | 0.7% at placement; flavour swaps add about 1,800 in routing and the ECO | run 14 |
+| SLVT share of standard cells | at most 25% | 4.8% (2,340 of 48,518) | run 14, `make check-vt` |
 | Scan chains | 20, at most 600 flops | 20; the scan shift simulation passes on run 10's netlist | run 10 |
 | Line and branch coverage | at least 90% | 100% and 99.4% | runs 14 and 17 sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | runs 14 and 17 sign-off |
 | Static IR drop per rail | at most 3% | passes (fed at the M9 pins; an estimate, since the SRAM power is estimated) | runs 14 and 17 sign-off |
 | DRC and LVS | no class of error beyond a stock block's | passes; the router left no violation | runs 14 and 17 sign-off |
-| Manufacturability rules report | no exception | 2,517 clock-trunk shapes below M6 on 140 trunk nets; padding and reserved tracks clean | run 14, `checks/rules_report.tcl` |
+| Manufacturability rules report | no exception | 2,517 clock-trunk shapes below M6 on 140 trunk nets; padding and reserved tracks clean (`runs/rules_report_run17.txt`, written by `make rules-report`) | run 17 |
 | Global route | no overflow | 0 | run 14 |
 | Power at the workload | (reported) | 103.3 mW at TT (an estimate: the SRAM power is estimated) | run 14 sign-off |
 
