@@ -48,7 +48,7 @@ section 1).
 | Placed cells | about 48,000 | 48,518 standard cells routed (7,165 um2 by sign-off), 37,593 at placement | run 14 |
 | Outline (frozen) | at most 34,089 um2, 217.9 x 156.45 um | die 217.888 x 156.448 um (34,088 um2), core 33,251 um2 | runs 14 and 17 sign-off |
 | SLVT share of standard cells | at most 25% | 4.8% (2,340 of 48,518) | run 14, `make check-vt` |
-| Scan chains | 20, at most 600 flops | 20; the scan shift simulation passes on run 10's netlist | run 10 |
+| Scan chains | 20, at most 600 flops | 20, all shift through the final netlist (scan shift simulation, 20 passed); four-state simulation passes on RTL and netlist | run 17, own checks |
 | Line and branch coverage | at least 90% | 100% and 99.4% | runs 14 and 17 sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | runs 14 and 17 sign-off |
 | Static IR drop per rail | at most 3% | passes (fed at the M9 pins; an estimate, since the SRAM power is estimated) | runs 14 and 17 sign-off |
@@ -106,8 +106,10 @@ stamps leave out a SPEF's date line.
 A stream in which every descriptor misses runs at about 0.6 descriptors per
 cycle, and a walk-limit copy can wait for credit (specification,
 section 17). Release 1.0 is not made, since the block is not signed off. The
-hand-off views (`make views`) and their check come from the sign-off path's
-final database.
+hand-off views (`make views`) are built from the sign-off path's final
+database by run 17's own checks; their check was still running when this
+README was written, so its result on run 17 is not recorded (it passed on
+run 10's views).
 
 ## Layout of the repository
 
