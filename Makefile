@@ -122,13 +122,13 @@ ci:
 OWN_CHECKS = check-skew check-vt rules-report checks-selftest check-fourstate check-fourstate-selftest \
              check-scan-shift check-scan-shift-selftest check-views check-views-selftest
 
-signoff-checks: eco
+signoff-checks: $(FINAL_STAGE)
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_BUILD)/6_final.v
 
 # The whole sign-off run, then the own checks; both always run, and the target
 # fails if either failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: eco
+signoff: $(FINAL_STAGE)
 	@status=0; \
 	signoff run signoff/mre.toml -D final=$(FINAL_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \

@@ -56,30 +56,45 @@ PIN_ACCESS_REACH     = 1.0
 ECO_BUILD            = $(BUILD)/eco
 ECO_SETUP_MARGIN     = 5
 
-# Leaf ECO (flow/eco_leaves.tcl, run 15, not in the sign-off path): clock
-# leaves whose worst register clock pin is over ECO_CLOCK_SLEW (ps, slow
-# corner) are split or their buffers moved (registers within
-# ECO_CLUSTER_REACH um form one group); slew and hold repaired with
-# ECO_SLEW_MARGIN (%) and ECO_HOLD_MARGIN (ps); a clock gate's delay buffer
-# taken out where its registers arrive more than ECO_SKEW_TARGET (ps) after
-# the earliest register; the block routed again in detail.
+# Leaf ECO (flow/eco_leaves.tcl, flow/eco_swaps.tcl): clock leaves whose
+# worst register clock pin is over ECO_CLOCK_SLEW (ps, slow corner) are split
+# or their buffers moved (registers within ECO_CLUSTER_REACH um form one
+# group); a clock gate's delay buffer taken out where its registers arrive
+# more than ECO_SKEW_TARGET (ps) after the earliest register; hold repaired
+# with ECO_HOLD_MARGIN (ps); nets with a load pin over ECO_SLEW_TARGET (ps)
+# repaired ECO_SLEW_MARGIN (%) under the limit on placement estimates whose
+# wire values are scaled by ECO_WIRE_SCALE; trunk guides on M6 and M7; the
+# block routed again in detail; flavour swaps on its extraction.
 LEAF_ECO_BUILD       = $(BUILD)/eco_leaves
 ECO_CLOCK_SLEW       = 54
 ECO_CLUSTER_REACH    = 20
-ECO_SLEW_MARGIN      = 20
+ECO_SLEW_MARGIN      = 35
+ECO_WIRE_SCALE       = 1.5
+ECO_SLEW_TARGET      = 270
 ECO_HOLD_MARGIN      = 10
 ECO_SKEW_TARGET      = 75
 
-# Hold ECO (flow/eco_hold.tcl, flow/eco_swaps.tcl, run 16, not in the
-# sign-off path) on the leaf ECO's database: slew repaired with
-# HOLD_ECO_SLEW_MARGIN (%), hold with HOLD_ECO_MARGIN (ps), the block routed
-# again, flavour swaps on its extraction.
-HOLD_ECO_BUILD       = $(BUILD)/eco_hold
-HOLD_ECO_MARGIN      = 15
-HOLD_ECO_SLEW_MARGIN = 50
+# Repair ECO (flow/eco_repair.tcl, flow/eco_swaps.tcl) on the leaf ECO's
+# final database and extraction: each group of loads (within REPAIR_REACH
+# um) with a pin over REPAIR_SLEW (ps, slow corner) gets a REPAIR_BUFFER at
+# its centre; a clock leaf with a register clock pin over REPAIR_CLOCK_SLEW
+# (ps, slow corner) gets a copy of its driver for each group of registers but
+# the nearest; hold repaired with REPAIR_HOLD_MARGIN (ps); the changed nets
+# routed again (every net with REPAIR_REROUTE = all); flavour swaps on the
+# new extraction.
+REPAIR_ECO_BUILD     = $(BUILD)/eco_repair
+REPAIR_SLEW          = 280
+REPAIR_REACH         = 10
+REPAIR_BUFFER        = BUFx6f_ASAP7_75t_L
+REPAIR_CLOCK_SLEW    = 58
+REPAIR_HOLD_MARGIN   = 5
+REPAIR_REROUTE       = changed
 
-# Sign-off and the own checks read the ECO's final views
-FINAL_BUILD          = $(ECO_BUILD)
+# Sign-off and the own checks read the final views of FINAL_STAGE: the repair
+# ECO (eco-repair) after the leaf ECO, or the flavour-swap ECO (eco) that
+# runs 14 and 17 signed
+FINAL_STAGE          = eco-repair
+FINAL_BUILD          = $(REPAIR_ECO_BUILD)
 
 SDC_SHIFT ?= constraints/mre_shift.sdc
 
@@ -87,11 +102,11 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   CTS_MACRO_UPSIZE CTS_SMALL_GATE CTS_SMALL_GATE_SINKS CTS_GATE_LEAF_SINKS CTS_LEAF_GROUP CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_DELAY_ROUNDS CTS_DELAY_STEP CTS_BANK_TOLERANCE CTS_BANK_SIZES \
   SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
   ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
-  CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SKEW_TARGET \
-  HOLD_ECO_MARGIN HOLD_ECO_SLEW_MARGIN
+  CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_SLEW_TARGET ECO_WIRE_SCALE ECO_HOLD_MARGIN ECO_SKEW_TARGET \
+  REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
-.PHONY: cts route finish eco eco-leaves eco-hold check-skew check-vt rules-report checks-selftest
+.PHONY: cts route finish eco eco-leaves eco-repair check-skew check-vt rules-report checks-selftest
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -134,53 +149,54 @@ eco: finish
 	    $(ECO_BUILD)/6_final.gds -- \
 	  env BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/6_final.log flow/finish.tcl
 
-# The leaf ECO (run 15) mends clock leaves, slew and hold on the routed
-# database, routes the block again and swaps flavours, under
-# $(LEAF_ECO_BUILD). Its in-session extraction drops the router's patch
-# shapes before it writes the database (run record "ECO of clock leaves,
-# slew and hold"), so it is kept out of the sign-off path.
+# The leaf ECO mends clock leaves, skew, hold and slew on the routed
+# database, gives the clock trunks guides on M6 and M7 alone and routes the
+# block again (flow/eco_leaves.tcl); a second session extracts it and picks
+# the flavour swaps, a third applies them to the routed database
+# (flow/eco_swaps.tcl); its final views are written under $(LEAF_ECO_BUILD).
 eco-leaves: finish
 	@mkdir -p $(LEAF_ECO_BUILD)/logs
-	$(STAMP) eco_leaves --inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) flow/eco_leaves.tcl flow/corners.tcl \
-	    flow/hold.tcl flow/padding.tcl \
-	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_SKEW_TARGET \
+	$(STAMP) eco_leaves --inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) flow/eco_leaves.tcl flow/eco_swaps.tcl \
+	    flow/trunk_guides.tcl flow/corners.tcl flow/hold.tcl flow/padding.tcl \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_SLEW_TARGET ECO_WIRE_SCALE \
+	    ECO_HOLD_MARGIN ECO_SKEW_TARGET CLOCK_PORTS \
 	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
 	    HOLD_BUFFER_PERCENT \
 	  --outputs $(LEAF_ECO_BUILD)/5_route.odb -- \
-	  env ECO_SOURCE=$(BUILD) BUILD=$(LEAF_ECO_BUILD) $(OPENROAD) -log $(LEAF_ECO_BUILD)/logs/5_route.log flow/eco_leaves.tcl
+	  sh -c 'env ECO_SOURCE=$(BUILD) BUILD=$(LEAF_ECO_BUILD) $(OPENROAD) -log $(LEAF_ECO_BUILD)/logs/5_route.log flow/eco_leaves.tcl \
+	    && env SWAP_STEP=pick BUILD=$(LEAF_ECO_BUILD) $(OPENROAD) -log $(LEAF_ECO_BUILD)/logs/5_swaps.log flow/eco_swaps.tcl \
+	    && env SWAP_STEP=apply BUILD=$(LEAF_ECO_BUILD) $(OPENROAD) -log $(LEAF_ECO_BUILD)/logs/5_apply.log flow/eco_swaps.tcl'
 	BUILD=$(LEAF_ECO_BUILD) $(STAMP) finish --inputs $(LEAF_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
 	  --vars PLATFORM THREADS FILL_CELLS \
 	  --outputs $(LEAF_ECO_BUILD)/6_final.odb $(LEAF_ECO_BUILD)/6_final.def $(LEAF_ECO_BUILD)/6_final.v $(LEAF_ECO_BUILD)/6_final.spef \
 	    $(LEAF_ECO_BUILD)/6_final.gds -- \
 	  env BUILD=$(LEAF_ECO_BUILD) $(OPENROAD) -log $(LEAF_ECO_BUILD)/logs/6_final.log flow/finish.tcl
 
-# The hold ECO (run 16) repairs slew and hold on the leaf ECO's extraction,
-# routes the block again, extracts, swaps flavours where setup is short, and
-# writes its final views under $(HOLD_ECO_BUILD). Run 16 came out at -699 ps
-# of setup (run record "ECO of clock leaves, slew and hold"), so it is kept
-# out of the sign-off path.
-eco-hold: eco-leaves
-	@mkdir -p $(HOLD_ECO_BUILD)/logs
-	$(STAMP) eco_hold --inputs $(LEAF_ECO_BUILD)/6_final.odb $(LEAF_ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_hold.tcl \
+# The repair ECO mends slew and hold on the leaf ECO's extraction, routes the
+# changed nets again, extracts, swaps flavours where setup is short, and
+# writes its final views under $(REPAIR_ECO_BUILD).
+eco-repair: eco-leaves
+	@mkdir -p $(REPAIR_ECO_BUILD)/logs
+	$(STAMP) eco_repair --inputs $(LEAF_ECO_BUILD)/6_final.odb $(LEAF_ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_repair.tcl \
 	    flow/eco_swaps.tcl flow/corners.tcl flow/hold.tcl flow/padding.tcl \
-	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN HOLD_ECO_MARGIN HOLD_ECO_SLEW_MARGIN \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE \
 	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
 	    HOLD_BUFFER_PERCENT \
-	  --outputs $(HOLD_ECO_BUILD)/5_route.odb -- \
-	  sh -c 'env ECO_SOURCE=$(LEAF_ECO_BUILD) BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/5_route.log flow/eco_hold.tcl \
-	    && env SWAP_STEP=pick BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/5_swaps.log flow/eco_swaps.tcl \
-	    && env SWAP_STEP=apply BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/5_apply.log flow/eco_swaps.tcl'
-	BUILD=$(HOLD_ECO_BUILD) $(STAMP) finish --inputs $(HOLD_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
+	  --outputs $(REPAIR_ECO_BUILD)/5_route.odb -- \
+	  sh -c 'env ECO_SOURCE=$(LEAF_ECO_BUILD) BUILD=$(REPAIR_ECO_BUILD) $(OPENROAD) -log $(REPAIR_ECO_BUILD)/logs/5_route.log flow/eco_repair.tcl \
+	    && env SWAP_STEP=pick BUILD=$(REPAIR_ECO_BUILD) $(OPENROAD) -log $(REPAIR_ECO_BUILD)/logs/5_swaps.log flow/eco_swaps.tcl \
+	    && env SWAP_STEP=apply BUILD=$(REPAIR_ECO_BUILD) $(OPENROAD) -log $(REPAIR_ECO_BUILD)/logs/5_apply.log flow/eco_swaps.tcl'
+	BUILD=$(REPAIR_ECO_BUILD) $(STAMP) finish --inputs $(REPAIR_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
 	  --vars PLATFORM THREADS FILL_CELLS \
-	  --outputs $(HOLD_ECO_BUILD)/6_final.odb $(HOLD_ECO_BUILD)/6_final.def $(HOLD_ECO_BUILD)/6_final.v $(HOLD_ECO_BUILD)/6_final.spef \
-	    $(HOLD_ECO_BUILD)/6_final.gds -- \
-	  env BUILD=$(HOLD_ECO_BUILD) $(OPENROAD) -log $(HOLD_ECO_BUILD)/logs/6_final.log flow/finish.tcl
+	  --outputs $(REPAIR_ECO_BUILD)/6_final.odb $(REPAIR_ECO_BUILD)/6_final.def $(REPAIR_ECO_BUILD)/6_final.v $(REPAIR_ECO_BUILD)/6_final.spef \
+	    $(REPAIR_ECO_BUILD)/6_final.gds -- \
+	  env BUILD=$(REPAIR_ECO_BUILD) $(OPENROAD) -log $(REPAIR_ECO_BUILD)/logs/6_final.log flow/finish.tcl
 
 # ---------------------------------------------------------------------------
 # Layout checks
 # ---------------------------------------------------------------------------
 
-check-skew: eco
+check-skew: $(FINAL_STAGE)
 	@status=0; \
 	for mode in func shift; do \
 	  SKEW_MODE=$$mode BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/clock_skew_$$mode.log checks/clock_skew.tcl || status=1; \
@@ -188,14 +204,14 @@ check-skew: eco
 	cat $(FINAL_BUILD)/reports/clock_skew_func.txt $(FINAL_BUILD)/reports/clock_skew_shift.txt > $(FINAL_BUILD)/reports/clock_skew.txt; \
 	exit $$status
 
-check-vt: eco
+check-vt: $(FINAL_STAGE)
 	python3 checks/vt_mix.py $(FINAL_BUILD)/6_final.def $(SLVT_LIMIT) $(FINAL_BUILD)/reports/vt_mix.txt
 
-rules-report: eco
+rules-report: $(FINAL_STAGE)
 	BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/rules_report.log checks/rules_report.tcl
 
 # Each check must reject a broken copy of the final layout.
-checks-selftest: eco
+checks-selftest: $(FINAL_STAGE)
 	@mkdir -p $(FINAL_BUILD)/selftest
 	SELFTEST_CASE=rules BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/selftest_rules.log checks/selftest_inputs.tcl
 	SELFTEST_CASE=skew BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/selftest_skew.log checks/selftest_inputs.tcl

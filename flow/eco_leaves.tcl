@@ -1,17 +1,18 @@
 # ---------------------------------------------------------------------------
-# eco_leaves.tcl : clock-leaf, slew, hold and Vt-swap ECO on the routed database
+# eco_leaves.tcl : clock-leaf, skew, slew and hold ECO on the routed database
 # ---------------------------------------------------------------------------
 #
-# The routed and extracted database goes through two rounds:
-#   1. Changes judged on the extracted parasitics: a balancing delay buffer
-#      taken out ahead of a clock gate whose registers are the latest, long
-#      clock leaves split or their buffers moved to their registers, slew
-#      repair with scan enable freed, hold repair. The changed cells are
-#      legalized with every other cell locked, their nets are routed again
-#      globally, and the whole block again in detail on its guides.
-#   2. Extraction of the result, then L-to-SL flavour swaps on paths short of
-#      the setup margin. A swap keeps the footprint and the pins, so the
-#      routing stands and the extracted parasitics stay exact.
+# Changes judged on the routed database's extracted parasitics: a balancing
+# delay buffer taken out ahead of a clock gate whose registers are the
+# latest, long clock leaves split or their buffers moved to their registers,
+# hold repair, and slew repair of the nets over ECO_SLEW_TARGET. The changed
+# cells are legalized with every other cell locked, the changed nets are
+# routed again globally, the clock trunks get guides on M6 and M7 alone
+# (flow/trunk_guides.tcl), and the whole block is routed again in detail.
+# The routed database is written before any extraction: extraction drops
+# the detailed router's patch shapes from the database (run 15 lost all
+# 80,586 of them). flow/eco_swaps.tcl then extracts it, picks the flavour
+# swaps and applies them.
 
 set source_build $::env(ECO_SOURCE)
 set build        $::env(BUILD)
@@ -363,18 +364,57 @@ foreach leaf $leaves {
 puts "ECO clock leaves: $leaf_count over $::env(ECO_CLOCK_SLEW) ps; $moved_count buffers moved,\
       $copy_count copies, $gate_count gates resized"
 
+# --- Hold ------------------------------------------------------------------
+#
+# On the extraction, ahead of the slew repair, whose estimates replace it.
+repair_hold $::env(ECO_HOLD_MARGIN)
+
 # --- Slew ------------------------------------------------------------------
 #
 # The functional constraints hold scan enable at 0, and the repair passes no
 # slew through a constant net, so the scan enable tree was never repaired in
 # the route stage (its far register pins read 0.5 ns once extracted). It is
-# freed for this repair.
+# freed for this repair. Only the nets with a load pin over ECO_SLEW_TARGET
+# (ps) at the slow corner on the extraction are repaired; every other net is
+# held. The repair judges the nets on placement estimates, which the nets
+# that it makes need, since they have no wire yet. With the kit's wire
+# values, those estimates read the target nets' worst load slew 1.1 to 3.2
+# times faster than their extraction (13 nets of run 14, median 2.2), so the
+# wire's resistance and capacitance are each scaled by ECO_WIRE_SCALE and the
+# repair aims ECO_SLEW_MARGIN (%) under the limit. Run 16 repaired every net
+# at a 50% margin on wire-less estimates and put a BUFx2 on 98 fF of
+# metadata wire.
 unset_case_analysis [get_ports scan_en]
+set slew_targets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin ne "NULL" && $pin ne "" && [pin_slew $pin] > $::env(ECO_SLEW_TARGET)} {
+      lappend slew_targets [$net getName]
+      break
+    }
+  }
+}
+puts "ECO slew: [llength $slew_targets] nets with a load pin over $::env(ECO_SLEW_TARGET) ps: $slew_targets"
+# The kit's signal wire values (its setRC.tcl), scaled
+set_wire_rc -signal \
+  -resistance  [expr {3.23151e-02 * $::env(ECO_WIRE_SCALE)}] \
+  -capacitance [expr {1.73323e-01 * $::env(ECO_WIRE_SCALE)}]
+estimate_parasitics -placement
+set held [get_nets *]
+set_dont_touch $held
+foreach name $slew_targets {
+  unset_dont_touch [get_nets $name]
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+unset_dont_touch $held
 set_case_analysis 0 [get_ports scan_en]
-
-# --- Hold ------------------------------------------------------------------
-repair_hold $::env(ECO_HOLD_MARGIN)
 
 # --- Legalization ------------------------------------------------------------
 #
@@ -421,9 +461,11 @@ puts "ECO placement: $changed cells new, moved or resized; wires of $destroyed n
 
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/congestion_eco.rpt
+source flow/trunk_guides.tcl
+route_trunk_guides
 
 # ---------------------------------------------------------------------------
-# Detailed route of the changed nets
+# Detailed route of the whole block
 # ---------------------------------------------------------------------------
 
 # Checkpoint ahead of detailed routing, for a restart
@@ -442,98 +484,4 @@ if {[file exists $build/reports/eco_drc.rpt]} {
   close $report
 }
 puts "ECO detailed route violations: $violations"
-
-# ---------------------------------------------------------------------------
-# Round 2: extraction and flavour swaps
-# ---------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $build/eco_round1.spef
-read_parasitics $build/eco_round1.spef
-report_state "after round 1"
-
-# Only swaps between the L and SL flavours of a cell are made. The first ECO
-# (run 8) also buffered and resized on placement estimates, and lost 600 ps
-# of setup. repair_timing's own flavour swap stops with a crash in the global
-# router's callback on a database without global routes, so the swaps are
-# made here: every L cell on a path below the margin becomes SL, a round at a
-# time.
-proc fast_master {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} fast]} {
-    return ""
-  }
-  set master [[ord::get_db] findMaster $fast]
-  if {$master eq "NULL" || [string match ICG* $name]} {
-    return ""
-  }
-
-  # Clock tree cells keep their flavour, so that the tree stays as balanced.
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return ""
-    }
-  }
-  return $master
-}
-
-proc point_instance {point} {
-  set cell [get_cells -quiet -of_objects [get_property $point pin]]
-  if {[llength $cell] == 0} {
-    return "NULL"
-  }
-  return [sta::sta_to_db_inst $cell]
-}
-
-set margin [expr {$::env(ECO_SETUP_MARGIN)}]
-set hold_before [sta::worst_slack_cmd min]
-set swapped {}
-for {set round 1} {$round <= 8} {incr round} {
-  set candidates [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-                  -slack_max $margin] {
-    foreach point [get_property $path points] {
-      set inst [point_instance $point]
-      if {$inst ne "NULL" && [fast_master $inst] ne ""} {
-        dict set candidates $inst 1
-      }
-    }
-  }
-  puts "ECO round $round: [dict size $candidates] L cells on paths below $margin ps"
-  if {[dict size $candidates] == 0} {
-    break
-  }
-  foreach inst [dict keys $candidates] {
-    lappend swapped [list $inst [$inst getMaster]]
-    $inst swapMaster [fast_master $inst]
-  }
-}
-
-# A faster cell can break hold on a short path through it. Swaps on paths
-# that now miss hold are taken back.
-set hold_after [sta::worst_slack_cmd min]
-if {$hold_after < 0 && $hold_after < $hold_before} {
-  set undo [dict create]
-  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path points] {
-      set inst [point_instance $point]
-      if {$inst ne "NULL"} {
-        dict set undo $inst 1
-      }
-    }
-  }
-  set kept {}
-  foreach entry $swapped {
-    lassign $entry inst master
-    if {[dict exists $undo $inst]} {
-      $inst swapMaster $master
-    } else {
-      lappend kept $entry
-    }
-  }
-  puts "ECO swaps taken back for hold: [expr {[llength $swapped] - [llength $kept]}]"
-  set swapped $kept
-}
-puts "ECO flavour swaps: [llength $swapped]"
-report_state "end"
-write_db $build/5_route.odb
+write_db $build/5_route_unswapped.odb

@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
-# eco_swaps.tcl : flavour swaps of the hold ECO, picked on an extraction and
-#                 applied to the routed database
+# eco_swaps.tcl : flavour swaps of the leaf and hold ECOs, picked on an
+#                 extraction and applied to the routed database
 # ---------------------------------------------------------------------------
 #
 # SWAP_STEP=pick: extract the routed database, swap L cells to SL on paths
@@ -27,13 +27,13 @@ if {$::env(SWAP_STEP) eq "apply"} {
     set inst [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {
-      error "HOLD-ECO swaps: $name or $master_name not found"
+      error "ECO swaps: $name or $master_name not found"
     }
     $inst swapMaster $master
     incr count
   }
   close $stream
-  puts "HOLD-ECO swaps applied: $count"
+  puts "ECO swaps applied: $count"
   write_db $build/5_route.odb
   exit
 }
@@ -42,14 +42,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $build/hold_eco.spef
+write_spef $build/unswapped.spef
 foreach corner {slow fast typical} {
-  read_spef -corner $corner $build/hold_eco.spef
+  read_spef -corner $corner $build/unswapped.spef
 }
 source $::env(PLATFORM)/setRC.tcl
 
 proc report_state {label} {
-  puts "HOLD-ECO $label: worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  puts "ECO $label: worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
         worst hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
   report_tns
 }
@@ -96,7 +96,7 @@ for {set round 1} {$round <= 8} {incr round} {
       }
     }
   }
-  puts "HOLD-ECO round $round: [dict size $candidates] L cells on paths below $margin ps"
+  puts "ECO round $round: [dict size $candidates] L cells on paths below $margin ps"
   if {[dict size $candidates] == 0} {
     break
   }
@@ -128,11 +128,17 @@ if {$hold_after < 0 && $hold_after < $hold_before} {
       lappend kept $entry
     }
   }
-  puts "HOLD-ECO swaps taken back for hold: [expr {[llength $swapped] - [llength $kept]}]"
+  puts "ECO swaps taken back for hold: [expr {[llength $swapped] - [llength $kept]}]"
   set swapped $kept
 }
-puts "HOLD-ECO flavour swaps: [llength $swapped]"
+puts "ECO flavour swaps: [llength $swapped]"
 report_state "end"
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports scan_en]
+foreach corner {slow fast typical} {
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format end
+}
 set stream [open $build/swaps.txt w]
 foreach entry $swapped {
   set inst [lindex $entry 0]

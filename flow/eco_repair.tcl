@@ -1,0 +1,342 @@
+# ---------------------------------------------------------------------------
+# eco_repair.tcl : slew and hold ECO on the leaf ECO's routed and extracted
+#                  database
+# ---------------------------------------------------------------------------
+#
+# The leaf ECO (flow/eco_leaves.tcl) repairs slew on placement estimates,
+# since the nets that it makes have no wire yet. Once routed and extracted,
+# a few nets still break the slew limit where the router took a long path
+# on the lower layers to a group of loads far from their driver (run 18:
+# scan enable to 39 metadata registers, 30 um from a BUFx24, 400 ps). This
+# stage works on the extraction alone:
+#   - slew: on each net with a load pin over REPAIR_SLEW (ps, slow corner,
+#     scan enable freed), the loads are grouped (a load joins a group when
+#     it lies within REPAIR_REACH um of one of its members), and each group
+#     with a pin over the limit gets a REPAIR_BUFFER at its centre, fed from
+#     the net. The driver then sees one short load in place of the group.
+#   - clock leaves: a leaf with a register clock pin over REPAIR_CLOCK_SLEW
+#     (ps, slow corner) keeps its nearest group of registers; each other
+#     group gets a copy of the driver at its centre.
+#   - hold: repaired with a margin of REPAIR_HOLD_MARGIN (ps).
+# The new cells are legalized with every other cell locked, the wires of the
+# nets whose pins changed are removed and those nets routed again, and the
+# routed database is written before any extraction. flow/eco_swaps.tcl then
+# extracts, picks the flavour swaps and applies them. REPAIR_REROUTE = all
+# removes every signal and clock wire instead, for a detailed route that
+# stops on a pin without access point (DRT-1231) next to kept wires.
+
+set source_build $::env(ECO_SOURCE)
+set build        $::env(BUILD)
+
+source flow/corners.tcl
+read_db $source_build/6_final.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $source_build/6_final.spef
+}
+source $::env(PLATFORM)/setRC.tcl
+set_wire_rc -clock -layer M6
+source flow/hold.tcl
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+proc report_state {label} {
+  puts "REPAIR-ECO $label: worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+        worst hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+  report_tns
+}
+report_state "start"
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_TRUNK_LAYER)-$::env(MAX_TRUNK_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+# --- Slew ------------------------------------------------------------------
+set slow_scene [sta::find_scene slow]
+proc pin_slew {pin} {
+  set vertex [lindex [$pin vertices] end]
+  set slew 0.0
+  foreach transition {rise fall} {
+    set slew [expr {max($slew, [$vertex slew_scenes_string $transition $::slow_scene max 0 4])}]
+  }
+  return $slew
+}
+
+proc term_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Single-link groups of terms by their cells' centres (DBU)
+proc term_groups {terms reach} {
+  set groups {}
+  foreach term $terms {
+    lassign [term_centre $term] x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign [term_centre $member] mx my
+        if {abs($mx - $x) + abs($my - $y) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        set joined [concat $joined $group]
+      } else {
+        lappend rest $group
+      }
+    }
+    lappend rest [concat $joined [list $term]]
+    set groups $rest
+  }
+  return $groups
+}
+
+unset_case_analysis [get_ports scan_en]
+set buffer_master [[ord::get_db] findMaster $::env(REPAIR_BUFFER)]
+set reach [expr {round($::env(REPAIR_REACH) * [$block getDbUnitsPerMicron])}]
+set targets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set over {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin ne "NULL" && $pin ne "" && [pin_slew $pin] > $::env(REPAIR_SLEW)} {
+      dict set over $iterm [pin_slew $pin]
+    }
+  }
+  if {[dict size $over] > 0} {
+    lappend targets [list $net $driver $loads $over]
+  }
+}
+set added 0
+foreach target $targets {
+  lassign $target net driver loads over
+  if {$driver eq ""} {
+    puts "REPAIR-ECO slew: [$net getName] has no cell driver, left as it is"
+    continue
+  }
+  foreach group [term_groups $loads $reach] {
+    set worst 0.0
+    foreach term $group {
+      if {[dict exists $over $term]} {
+        set worst [expr {max($worst, [dict get $over $term])}]
+      }
+    }
+    if {$worst == 0.0} {
+      continue
+    }
+    incr added
+    set buffer [odb::dbInst_create $block $buffer_master eco_slewbuf_$added]
+    set buffer_net [odb::dbNet_create $block eco_slewnet_$added]
+    set sx 0
+    set sy 0
+    foreach term $group {
+      lassign [term_centre $term] x y
+      incr sx $x
+      incr sy $y
+    }
+    set x [expr {$sx / [llength $group] - [$buffer_master getWidth] / 2}]
+    set y [expr {$sy / [llength $group] - [$buffer_master getHeight] / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach mterm [$buffer_master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        [$buffer findITerm [$mterm getName]] connect $net
+      } elseif {[$mterm getIoType] eq "OUTPUT"} {
+        [$buffer findITerm [$mterm getName]] connect $buffer_net
+      }
+    }
+    foreach term $group {
+      $term disconnect
+      $term connect $buffer_net
+    }
+    puts "REPAIR-ECO slew: [$net getName] [format %.1f $worst] ps, [llength $group] of [llength $loads]\
+          loads behind eco_slewbuf_$added"
+  }
+}
+puts "REPAIR-ECO slew: [llength $targets] nets over $::env(REPAIR_SLEW) ps, $added buffers"
+set_case_analysis 0 [get_ports scan_en]
+
+# --- Clock leaves ------------------------------------------------------------
+#
+# A clock leaf with a register clock pin over REPAIR_CLOCK_SLEW (ps, slow
+# corner) keeps on its driver the group of registers nearest to it; every
+# other group gets a copy of the driver, a clock gate or a buffer, with its
+# inputs on the same nets, at the group's centre (run 18: context 0's
+# counter gate, an ICGx5, 68 ps at a register 23 um away).
+proc is_register_term {iterm} {
+  set name [[[$iterm getInst] getMaster] getName]
+  return [expr {[string match SDF* $name] || [string match *DFF* $name]}]
+}
+set copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [is_register_term $iterm]} {
+      lappend sinks $iterm
+      set worst [expr {max($worst, [pin_slew [sta::find_pin [$iterm getName]]])}]
+    }
+  }
+  if {$driver eq "" || $worst <= $::env(REPAIR_CLOCK_SLEW)} {
+    continue
+  }
+  set original [$driver getInst]
+  lassign [term_centre $driver] dx dy
+  set groups [term_groups $sinks $reach]
+  set nearest ""
+  set distance ""
+  foreach group $groups {
+    lassign [term_centre [lindex $group 0]] gx gy
+    set d [expr {abs($gx - $dx) + abs($gy - $dy)}]
+    if {$distance eq "" || $d < $distance} {
+      set distance $d
+      set nearest $group
+    }
+  }
+  foreach group $groups {
+    if {$group eq $nearest} {
+      continue
+    }
+    incr copies
+    set master [$original getMaster]
+    set copy [odb::dbInst_create $block $master eco_clkcopy_$copies]
+    set copy_net [odb::dbNet_create $block eco_clkcopynet_$copies]
+    $copy_net setSigType CLOCK
+    set sx 0
+    set sy 0
+    foreach term $group {
+      lassign [term_centre $term] x y
+      incr sx $x
+      incr sy $y
+    }
+    $copy setLocation [expr {$sx / [llength $group] - [$master getWidth] / 2}] \
+                      [expr {$sy / [llength $group] - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$original getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        [$copy findITerm [$mterm getName]] connect $copy_net
+      } else {
+        [$copy findITerm [$mterm getName]] connect [$iterm getNet]
+      }
+    }
+    foreach term $group {
+      $term disconnect
+      $term connect $copy_net
+    }
+    puts "REPAIR-ECO clock leaf [$net getName]: [format %.1f $worst] ps, [llength $group] of\
+          [llength $sinks] registers behind eco_clkcopy_$copies ([$master getName])"
+  }
+}
+puts "REPAIR-ECO clock leaves: $copies driver copies"
+
+# --- Hold ------------------------------------------------------------------
+repair_hold $::env(REPAIR_HOLD_MARGIN)
+
+# --- Legalization of the new cells ---------------------------------------------
+source flow/padding.tcl
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# --- Wires removed ---------------------------------------------------------------
+set changed_nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set changed_nets $net 1
+    }
+  }
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {$::env(REPAIR_REROUTE) eq "all" || [dict exists $changed_nets $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "REPAIR-ECO placement: $changed cells new, moved or resized; wires of $destroyed nets removed"
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/reports/congestion_repair_eco.rpt
+
+# --- Detailed route ----------------------------------------------------------
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route \
+  -output_drc      $build/reports/repair_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+  -verbose 1
+
+set violations 0
+if {[file exists $build/reports/repair_eco_drc.rpt]} {
+  set report [open $build/reports/repair_eco_drc.rpt]
+  set violations [llength [regexp -all -inline -line {^violation type} [read $report]]]
+  close $report
+}
+puts "REPAIR-ECO detailed route violations: $violations"
+
+write_db $build/5_route_unswapped.odb
