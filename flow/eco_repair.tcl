@@ -13,7 +13,10 @@
 #     scan enable freed), the loads are grouped (a load joins a group when
 #     it lies within REPAIR_REACH um of one of its members), and each group
 #     with a pin over the limit gets a REPAIR_BUFFER at its centre, fed from
-#     the net. The driver then sees one short load in place of the group.
+#     the net. The driver then sees one short load in place of the group. A
+#     group of at most REPAIR_DRIVER_SIDE_LOADS loads gets its buffer beside
+#     the driver instead, since there the wire sets the slew (run 18: a hold
+#     buffer driving 24 um of wire to one load, 347 ps).
 #   - clock leaves: a leaf with a register clock pin over REPAIR_CLOCK_SLEW
 #     (ps, slow corner) keeps its nearest group of registers; each other
 #     group gets a copy of the driver at its centre.
@@ -157,15 +160,25 @@ foreach target $targets {
     incr added
     set buffer [odb::dbInst_create $block $buffer_master eco_slewbuf_$added]
     set buffer_net [odb::dbNet_create $block eco_slewnet_$added]
-    set sx 0
-    set sy 0
-    foreach term $group {
-      lassign [term_centre $term] x y
-      incr sx $x
-      incr sy $y
+    if {[llength $group] <= $::env(REPAIR_DRIVER_SIDE_LOADS)} {
+      # The wire sets the slew, not the loads: the buffer goes beside the
+      # driver and drives the wire.
+      lassign [term_centre $driver] cx cy
+      set side driver
+    } else {
+      set sx 0
+      set sy 0
+      foreach term $group {
+        lassign [term_centre $term] x y
+        incr sx $x
+        incr sy $y
+      }
+      set cx [expr {$sx / [llength $group]}]
+      set cy [expr {$sy / [llength $group]}]
+      set side loads
     }
-    set x [expr {$sx / [llength $group] - [$buffer_master getWidth] / 2}]
-    set y [expr {$sy / [llength $group] - [$buffer_master getHeight] / 2}]
+    set x [expr {$cx - [$buffer_master getWidth] / 2}]
+    set y [expr {$cy - [$buffer_master getHeight] / 2}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     foreach mterm [$buffer_master getMTerms] {
@@ -183,7 +196,7 @@ foreach target $targets {
       $term connect $buffer_net
     }
     puts "REPAIR-ECO slew: [$net getName] [format %.1f $worst] ps, [llength $group] of [llength $loads]\
-          loads behind eco_slewbuf_$added"
+          loads behind eco_slewbuf_$added, placed at the $side"
   }
 }
 puts "REPAIR-ECO slew: [llength $targets] nets over $::env(REPAIR_SLEW) ps, $added buffers"
