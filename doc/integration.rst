@@ -18,13 +18,10 @@ fixed at RTL freeze, and its width and height are each 0.032 um plus a
 multiple of 0.256 um. Signals route on M1 to M7, and M8 and M9 carry only the
 block's supply.
 
-Figures marked *run 10* were measured on the routed database of run 10
-(``build/mre``, commit ``7f99a65``, the earlier RTL). The last sign-off is
-run 17 (commit ``2e67886``, the closing RTL, the same routed database as
-run 14), which is not signed off either: it misses setup by 1.7 ps at SS
-and hold by 7.4 ps at FF, each on one endpoint, as the project's runs table
-records. The run-10 figures of sections 3 to 9 have not been refreshed from
-run 17.
+Figures marked *run 19* were measured on the final database of run 19
+(``build/mre/eco_repair``, ``make signoff`` at commit ``43ed9fd`` on the
+closing RTL), which ends SIGNOFF PASS, as the project's runs table records.
+Its own rules report still finds clock-trunk wiring below M6 (section 12).
 
 2 Hand-off views
 ----------------
@@ -89,7 +86,9 @@ the SPEF at that corner.
 ------
 
 The pins lie on the west, north and east edges, and none lies on the south
-edge or on a reserved track. Their placement in run 10 is listed below by
+edge or on a reserved track. The floorplan places them, and every run from
+run 10 to run 19 has them in the same place (read again on run 14's routed
+database, which runs 18 and 19 start from). They are listed below by
 interface, with each range measured along its edge from the block's
 lower-left corner.
 
@@ -136,23 +135,26 @@ Clock          ``func``     ``shift``    Pin
 ``apb_clk``    100 MHz      100 MHz      M5, north edge
 =============  ===========  ===========  ==============================
 
-The insertion delay from each clock pin to the block's registers in run 10
+The insertion delay from each clock pin to the block's registers in run 19
 is listed below for the rising edge. The mean is sign-off's mean arrival at
-the registers, measured with 5% on-chip variation. The range is the minimum
-and maximum clock tree path of each timing model, which carries no
-variation.
+the registers, measured with 5% on-chip variation. The range is the
+earliest and latest arrival at the registers and macro clock pins, each
+midway between early and late, as the own skew check (``make check-skew``)
+reads them in ``func``.
 
 ======  ==========  ===================  ===========  ===================
 Corner  ``clk``     ``clk`` range        ``apb_clk``  ``apb_clk`` range
         mean (ps)   (ps)                 mean (ps)    (ps)
 ======  ==========  ===================  ===========  ===================
-SS      331         262 to 362             191          145 to 170
-TT      249         201 to 284             141          112 to 132
-FF      203         164 to 240             114          93 to 111
+SS      261         234 to 290             192          187 to 199
+TT      195         174 to 221             143          137 to 148
+FF      158         140 to 184             116          109 to 120
 ======  ==========  ===================  ===========  ===================
 
 The top's clock tree must allow for this delay. The skew over the block's
-own registers is 88.7 ps at SS in run 10, against the specification's 80 ps.
+own registers and macros in run 19 is 55.5 ps at SS, 47.2 ps at TT and
+43.9 ps at FF for ``clk`` (12.2 ps at most for ``apb_clk``), against the
+specification's 80 ps.
 
 5 Port budgets
 --------------
@@ -220,17 +222,17 @@ The input and the output each have a budget of 550 ps.
 ------
 
 The block has full scan in 20 chains of at most 600 flops. Chain *i* runs
-from ``scan_in[i]`` to ``scan_out[i]``. The chains of run 10 are listed
-below.
+from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched at
+placement; those of runs 14 to 19 are listed below.
 
 =============  ===========  ==============
 Chains         Clock        Flops a chain
 =============  ===========  ==============
 0              ``apb_clk``  313
-1 to 19        ``clk``      386 or 387
+1 to 19        ``clk``      387 or 388
 =============  ===========  ==============
 
-A load therefore takes 387 shift cycles. No chain mixes the two clocks, so no lockup latch is needed. In the ``shift``
+A load therefore takes 388 shift cycles. No chain mixes the two clocks, so no lockup latch is needed. In the ``shift``
 mode the tester drives ``scan_en`` high, holds both resets high and runs both
 clocks at 100 MHz. The test enable of every clock gate is ``scan_en``, so
 every register shifts. In the ``func`` mode ``scan_en`` must be held low.
@@ -257,7 +259,8 @@ track is left open over the whole block. The opening is 0.096 um wide and
 centred on the track (from 0.048 um below the center to 0.048 um above it on
 M6, and likewise left and right on M7). That is the track's 0.032 um wire
 with 0.032 um of spacing to the block's wires on the neighbouring tracks. No
-shape of the block reaches into an opening in run 10.
+shape of the block reaches into an opening in run 19 (its rules report and
+views check).
 
 9.2 Supply pins and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,15 +270,15 @@ north to south, 1.6 um wide, and alternate so that each net repeats every
 5.12 um. Each strap is centred between two reserved M7 tracks. The chip's
 grid must connect to every strap. M8 and M9 carry no signal.
 
-Sign-off of run 10 measured the figures below at the workload's power, with
+Sign-off of run 19 measured the figures below at the workload's power, with
 the grid fed at the block's own M9 pins.
 
 ===================================  ===============
-Figure                               Run 10
+Figure                               Run 19
 ===================================  ===============
-static IR drop                       2.73% (19.1 mV)
-share of the 3% limit per rail       91%
-power at the workload                102.43 mW
+static IR drop                       2.00% (14.0 mV)
+share of the 3% limit per rail       67%
+power at the workload                103.2 mW
 power of the SRAM macros             89.5 mW
 ===================================  ===============
 
@@ -327,18 +330,16 @@ used.
   so their arcs through a macro are the typical view's.
 * The power and the IR drop of section 9.2, since the SRAM powers are
   estimates.
-* Every figure of section 3 to 9 marked run 10, which will be replaced by the
-  final run's.
 
 12 Known limitations
 --------------------
 
 The limitations that the chip team should know are listed below.
 
-* The block is not signed off. Run 17 misses setup by 1.7 ps at SS and hold
-  by 7.4 ps at FF (one endpoint each), slew on 64 pins (mostly the scan
-  enable tree) and clock-pin slew on 21 pins; the clock skew (92.8 ps at SS)
-  and the clock-trunk rule are open.
+* Sign-off passes (run 19), but the clock-trunk rule is open: the own rules
+  report finds 1,234 shapes of clock-trunk wiring below M6 beyond pin
+  access, most of them jogs of at most 0.3 um through M5 between two M6
+  tracks. Release 1.0 is not made while it stands.
 * A node that meets the walk limit and parks for lack of an output slot
   resumes only when its port has credit, although the walk-limit copy takes
   none. This weakness is open.

@@ -102,3 +102,71 @@ where the detailed router drops from M6 to M5 and back to move the wire by
 one track, away from any pin; the global guides hold no such jog. On M2 to
 M4, 55 shapes are longer than 1 um (pin access reaching beyond the 1 um
 window). Padding and reserved tracks stay clean.
+
+4 Run 19: the repair ECO
+------------------------
+
+The repair ECO reads run 18's final database and extraction and changes
+only what the extraction shows over a limit (figures from its logs):
+
+=====================  ===================================================================
+Step                   Result
+=====================  ===================================================================
+start                  setup +5.4 ps, hold +2.3 ps
+slew                   5 nets with a load pin over 280 ps at SS: the scan enable net of
+                       the metadata stage-2 registers (402 ps; one BUFx6f at its 38 far
+                       loads) and four nets of one load on a long wire (292 to 348 ps;
+                       a BUFx6f beside each driver)
+clock leaf             context 0's counter gate: ``count[11]`` (67.8 ps) behind a copy
+                       of the ICGx5 beside it
+hold                   5 endpoints under the 5 ps margin, 5 hold buffers
+legalization           11 cells new, moved or resized; wires of 13 nets removed
+detailed route         the 13 nets again with every other wire kept: 207 violations
+                       after the first pass, 0 at the end, 18 minutes at 12 threads;
+                       no pin without access point (DRT-1231)
+extraction             setup +5.3 ps, hold +9.7 ps, no slew or capacitance miss;
+                       no flavour swap needed
+=====================  ===================================================================
+
+A first start of this stage put every slew buffer at its group of loads.
+For a net of one load that leaves the driver on the same wire, so it was
+stopped before its detailed route and groups of three loads or fewer now
+get their buffer beside the driver (``5b8ad5b``).
+
+5 Run 19: sign-off and the own checks
+-------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` at ``43ed9fd`` skipped
+every stage by its stamp, the two ECO stages included, and judged the repair
+ECO's views. The rows of slack, clocks and electrical had been taken out of
+``signoff/pending`` before it, since run 18's sign-off found nothing under
+the first two and the repair ECO's extraction no slew miss. Its last line:
+
+::
+
+  SIGNOFF PASS mre: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup +5.3 ps at SS in ``func`` (+277 ps in ``shift``), hold +9.7 ps at FF,
++17.8 ps at TT and +25.9 ps at SS in both modes; 48,634 standard cells,
+7,181 um2; IR drop 2.0% (14.0 mV); power 103.2 mW; DRC, LVS and routing
+clean. The lock item was not applicable in that build folder, which has no
+locked limits beside the checkout to compare with; the project's copy is
+the one that CI compares.
+
+The own checks, run by the same target:
+
+- skew (``make check-skew``): clk 55.5 ps at SS, 47.2 ps at TT, 43.9 ps at
+  FF, apb_clk 12.2 ps at most, list banks 5.4 ps; no clock pin over 60 ps
+  at any corner in either mode. The ICG copy moved ``count[11]`` to the
+  earliest arrival, 234.4 ps at SS (run 18: 241.0 ps).
+- Vt mix: SLVT 4.5% of 48,634 standard cells.
+- scan shift: 20 chains traced (longest 388, 7,671 flops), 20 passed;
+  four-state simulation passes on the RTL and the synthesized netlist; each
+  self-test fails on its broken input.
+- rules report (``runs/rules_report_run19.txt``, written by
+  ``checks/rules_report.tcl``; its header names ``43ed9fd-dirty`` because
+  ``--record`` had rewritten ``runs/signoff.csv``): 1,234 clock-trunk shapes
+  below M6 (run 18: 1,196), padding and reserved tracks clean. The 38 new
+  shapes are on ``delaynet_31_clk``, the trunk net into context 0's counter
+  gate, which the repair ECO routed again for the gate's copy without trunk
+  guides. The target fails on it.

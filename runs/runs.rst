@@ -30,6 +30,8 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 15     ECO on run 14       d5547a5      -0.7      -0.7       -10.4     0         0      48,621     7,177       `eco_closure`_
 16     ECO on run 15       0225e8c      -698.9    -15,731    +0.6      --        0      --         --          `eco_closure`_
 17     GDS, sign-off       2e67886      -1.7      -1.7       -7.4      0         0      48,518     7,165       `eco_closure`_
+18     ECO on run 14       c40e571      +5.4      0          +2.3      0         0      48,623     7,180       `leaf_eco`_
+19     GDS, sign-off       43ed9fd      +5.3      0          +9.7      0         0      48,634     7,181       `leaf_eco`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -51,6 +53,11 @@ lost the router's patch shapes (run record "ECO of clock leaves, slew and
 hold"). Run 16 is the hold ECO on run 15's database; its figures are the
 ECO's own, on its extraction, since no sign-off was run on it. Run 17 is ``make signoff`` with the
 flavour-swap ECO back in the sign-off path, on run 14's routed database.
+Run 18 is the leaf ECO of ``c40e571`` on run 14's routed database, with
+its clock trunks routed globally on M6 and M7 alone and its database written
+before extraction, judged by a sign-off run on its views that was not
+recorded. Run 19 is the repair ECO on run 18's database and ``make signoff``
+on its views (run record "Leaf ECO with trunk guides, and the repair ECO").
 From run 14 on, cells are standard cells without tap, fill or decap
 in the final database, and area is sign-off's cell area.
 
@@ -77,3 +84,4 @@ standard cells and 12,640 um2 of macros in a core of 215.460 x 153.630 um.
 .. _clock_tree_leaves: clock_tree_leaves.rst
 .. _closure_run: closure_run.rst
 .. _eco_closure: eco_closure.rst
+.. _leaf_eco: leaf_eco.rst

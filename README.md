@@ -12,50 +12,52 @@ It also carries the pipeline's 512-bit metadata bus through two flop stages.
 
 ![Routed layout: macro wall on the south edge, logic band above it, routing on M2 to M7](doc/images/mre_routed.png)
 
-The picture is the routed design of run 14 (run record "Closure run on the
-final RTL"), drawn
-with KLayout from `build/mre/6_final.def` by `flow/route_image.py`: macros
-in grey, wires coloured by layer from M2 (blue) to M7 (yellow), with M6
-(red) crossing the macro wall east-west. The supply mesh and the cells are
-left out.
+The picture is the routed design of run 19 (run record "Leaf ECO with trunk
+guides, and the repair ECO"), drawn with KLayout from
+`build/mre/eco_repair/6_final.def` by `flow/route_image.py`: macros in grey,
+wires coloured by layer from M2 (blue) to M7 (yellow), with M6 (red) crossing
+the macro wall east-west. The supply mesh and the cells are left out.
 
 ## Targets and results
 
-The targets are the specification's. The block is not signed off. Its last
-sign-off is run 17, `make signoff` at commit `2e67886` on the closing RTL,
-which rebuilt nothing up to the route stage (every stamp matched run 14's
-clean-checkout run at `0507ac7`) and ran the flavour-swap ECO and sign-off
-again; its results equal run 14's (run records "Closure run on the final
-RTL" and "ECO of clock leaves, slew and hold"). Sign-off passes every class
-but three: slack, clocks and electrical. Function figures come from the
-sign-off groups lock, design, bench, coverage and mutants, run on the
-closing RTL and bench. The runs are listed in the runs table (MRE runs,
-section 1).
+The targets are the specification's. Sign-off passes: run 19, `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` at commit `43ed9fd`, ended **SIGNOFF PASS**
+("27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+record"). Its stamps skipped every stage to the route stage (the inputs of
+run 14's clean-checkout run at `0507ac7`) and the two ECO stages (run at
+`5b8ad5b` on the same flow files), and sign-off judged the repair ECO's
+views. The lock item was not applicable in that folder, which holds no
+locked limits beside the checkout to compare with; CI compares it. The own
+checks are listed with their results below. The block is not released,
+because the own rules report still finds clock-trunk wiring below M6
+(Status). Function figures come from the sign-off groups design, bench,
+coverage and mutants of run 19. The runs are listed in the runs table (MRE
+runs, section 1).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Copies per 1,000 cycles (workload) | at least 990 | 1000 | sign-off bench, runs 14 and 17 |
-| One-node lists of one flow | one copy per cycle (0.99) | 100% (120 copies in 120 cycles) | sign-off bench, runs 14 and 17 |
-| Table access under a miss stream | 9 clk + 6 apb_clk cycles (69 ns) | 50 ns longest | sign-off bench, runs 14 and 17 |
-| First copy, edges after acceptance | at most 10 | 9 | sign-off bench, runs 14 and 17 |
-| Setup, both modes | no negative slack at SS | -1.7 ps in func (one endpoint); shift passes | runs 14 and 17 sign-off |
-| Hold, both modes | no negative slack at SS, TT, FF | -7.4 ps at FF (one endpoint) | runs 14 and 17 sign-off |
-| Skew, each clock, every corner | at most 80 ps | clk 92.8 ps at SS, 80.0 at TT, 76.6 at FF; apb_clk 18.6 ps at most | run 17, `make check-skew` |
-| List-bank clock spread | at most 20 ps | 8.5 ps at SS | run 17, `make check-skew` |
-| Clock-pin slew | at most 60 ps | 21 of 7,671 pins over at TT, worst 151 ps on `u_walker.node_port` | runs 14 and 17 sign-off |
-| Port skew | sign-off's limit | passes | runs 14 and 17 sign-off |
-| Slew and port buffers | Liberty's 320 ps; a buffer at each port | 64 pins over at SS (47 of them scan enable, worst 504 ps); every port buffered | runs 14 and 17 sign-off |
-| Placed cells | about 48,000 | 48,518 standard cells routed (7,165 um2 by sign-off), 37,593 at placement | run 14 |
-| Outline (frozen) | at most 34,089 um2, 217.9 x 156.45 um | die 217.888 x 156.448 um (34,088 um2), core 33,251 um2 | runs 14 and 17 sign-off |
-| SLVT share of standard cells | at most 25% | 4.8% (2,340 of 48,518) | run 14, `make check-vt` |
-| Scan chains | 20, at most 600 flops | 20, all shift through the final netlist (scan shift simulation, 20 passed); four-state simulation passes on RTL and netlist | run 17, own checks |
-| Line and branch coverage | at least 90% | 100% and 99.4% | runs 14 and 17 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | runs 14 and 17 sign-off |
-| Static IR drop per rail | at most 3% | passes (fed at the M9 pins; an estimate, since the SRAM power is estimated) | runs 14 and 17 sign-off |
-| DRC and LVS | no class of error beyond a stock block's | passes; the router left no violation | runs 14 and 17 sign-off |
-| Manufacturability rules report | no exception | 2,517 clock-trunk shapes below M6 on 140 trunk nets; padding and reserved tracks clean (`runs/rules_report_run17.txt`, written by `make rules-report`) | run 17 |
+| Copies per 1,000 cycles (workload) | at least 990 | 1000 | run 19 sign-off bench |
+| One-node lists of one flow | one copy per cycle (0.99) | 100% (120 copies in 120 cycles) | run 19 sign-off bench |
+| Table access under a miss stream | 9 clk + 6 apb_clk cycles (69 ns) | 50 ns longest | run 19 sign-off bench |
+| First copy, edges after acceptance | at most 10 | 9 | run 19 sign-off bench |
+| Setup, both modes | no negative slack at SS | +5.3 ps in func, +277 ps in shift | run 19 sign-off |
+| Hold, both modes | no negative slack at SS, TT, FF | +9.7 ps at FF, +17.8 ps at TT, +25.9 ps at SS | run 19 sign-off |
+| Skew, each clock, every corner | at most 80 ps | clk 55.5 ps at SS, 47.2 at TT, 43.9 at FF; apb_clk 12.2 ps at most | run 19, `make check-skew` |
+| List-bank clock spread | at most 20 ps | 5.4 ps at SS | run 19, `make check-skew` |
+| Clock-pin slew | at most 60 ps | passes at TT (sign-off) and at every corner (`make check-skew`) | run 19 |
+| Port skew | sign-off's limit | passes | run 19 sign-off |
+| Slew and port buffers | Liberty's 320 ps; a buffer at each port | passes at every corner and mode; every port buffered | run 19 sign-off |
+| Placed cells | about 48,000 | 48,634 standard cells routed (7,181 um2 by sign-off), 37,593 at placement | run 19 sign-off, run 14 |
+| Outline (frozen) | at most 34,089 um2, 217.9 x 156.45 um | die 217.888 x 156.448 um (34,088 um2), core 33,251 um2 | run 19 sign-off |
+| SLVT share of standard cells | at most 25% | 4.5% (of 48,634) | run 19, `make check-vt` |
+| Scan chains | 20, at most 600 flops | 20 of 387 or 388 flops on clk, one of 313 on apb_clk; all 20 shift through the final netlist (scan shift simulation, 20 passed); four-state simulation passes on RTL and netlist | run 19, own checks |
+| Line and branch coverage | at least 90% | 100% and 99.4% | run 19 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | run 19 sign-off |
+| Static IR drop per rail | at most 3% | 2.0% (14.0 mV), fed at the M9 pins; an estimate, since the SRAM power is estimated | run 19 sign-off |
+| DRC and LVS | no class of error beyond a stock block's | passes; the router left no violation | run 19 sign-off |
+| Manufacturability rules report | no exception | 1,234 clock-trunk shapes below M6 beyond pin access on 372 trunk nets, most of them M5 jogs of at most 0.3 um between two M6 tracks; padding and reserved tracks clean (`runs/rules_report_run19.txt`, written by `make rules-report`) | run 19, `make rules-report` |
 | Global route | no overflow | 0 | run 14 |
-| Power at the workload | (reported) | 103.3 mW at TT (an estimate: the SRAM power is estimated) | run 14 sign-off |
+| Power at the workload | (reported) | 103.2 mW at TT (an estimate: the SRAM power is estimated) | run 19 sign-off |
 
 Timing rests on the fakeram Liberty, which has only a typical view and is
 derated by 10% at every corner, so every path through an SRAM is an
@@ -71,45 +73,36 @@ frozen.
 Closed: the specification, the review table, the reference model, the RTL,
 the testbench (every run passing, coverage and mutants above their bars),
 the constraints of both modes, scan insertion, the flow from synthesis to
-GDS with the flavour-swap ECO, the hand-off views and their check, and the
-own checks, each with a self-test that shows it failing on a broken input.
-CI (`make ci`) holds the front end and the flow through global placement.
+GDS, the two ECO stages that close timing, slew, clock-pin slew and skew on
+the routed database, sign-off (run 19), the hand-off views and their check,
+and the own checks, each with a self-test that shows it failing on a broken
+input. CI (`make ci`) holds the front end and the flow through global
+placement.
+
+The sign-off path ends in two ECO stages on run 14's routed database (run
+record "Leaf ECO with trunk guides, and the repair ECO"):
+
+* `make eco-leaves` splits or moves the long clock leaves, takes out a delay
+  buffer ahead of the latest clock gate, repairs hold and the nets over
+  270 ps of slew, routes the clock trunks globally on M6 and M7 alone and
+  the whole block again in detail, writes the routed database, and then
+  extracts it and swaps flavours in sessions of their own (run 18: setup
+  +5.4 ps, hold +2.3 ps, clk skew 48.9 ps at SS).
+* `make eco-repair` reads that extraction, puts a buffer at each group of
+  loads still over 280 ps of slew (beside the driver for three loads or
+  fewer), gives a far register of a clock leaf over 58 ps a copy of its
+  gate, repairs hold with a 5 ps margin and routes only the changed nets
+  again (run 19).
 
 Open, each with its figure, cause and attempts in `signoff/pending`, the one
-list of open items: setup (-1.7 ps) and hold (-7.4 ps), each on one
-endpoint; clock-pin slew at 21 pins; slew at 64 pins, most on the scan
-enable tree, which the route stage never repairs because the functional
-constraints hold scan enable constant; the own skew check (92.8 ps at SS);
-the rules report, whose trunk wiring below M6 comes from the global
-router's own guides; and two mutant survivors that no bench check from the
-specification can tell apart.
-
-Two ECO stages were built to close the first three and are kept out of the
-sign-off path (run record "ECO of clock leaves, slew and hold"):
-
-* `make eco-leaves` (run 15) splits or moves the long clock leaves, takes
-  out a delay buffer ahead of the latest gate, repairs slew with scan enable
-  freed and hold, routes the block again and swaps flavours. It brought
-  every register clock pin within 60 ps and setup to -0.7 ps, but its
-  extraction in the same session dropped the router's patch shapes before
-  the database was written, so DRC and routing failed, and its hold repair
-  ran before the reroute (hold -10.4 ps).
-* `make eco-hold` (run 16) repairs slew and hold on run 15's extraction and
-  routes again, writing before it extracts. Its slew repair, at a 50%
-  margin and judging its new nets without wire, left a BUFx2 driving 98 fF
-  of metadata wire: setup -698.9 ps. Not adopted.
-
-The GDS stream now folds the router's short zero-extension path ends
-(`flow/def_paths.py`), which run 15's LVS found missing from the GDS, and
-stamps leave out a SPEF's date line.
+list of open items: the rules report (1,234 clock-trunk shapes below M6, most of them the detailed router's one-track jogs through M5, after the leaf ECO's trunk guides halved them), and two mutant survivors
+that no bench check from the specification can tell apart. Release 1.0 is
+not made while the rules report has exceptions; the hand-off views are
+built from run 19's database by its own checks, and their check passes (abstract with 612 M6 and 852 M7 openings; the three timing models within 10 ps or 5% of the layout's timing; the self-test rejects each of its four faults).
 
 A stream in which every descriptor misses runs at about 0.6 descriptors per
 cycle, and a walk-limit copy can wait for credit (specification,
-section 17). Release 1.0 is not made, since the block is not signed off. The
-hand-off views (`make views`) are built from the sign-off path's final
-database by run 17's own checks; their check was still running when this
-README was written, so its result on run 17 is not recorded (it passed on
-run 10's views).
+section 17).
 
 ## Layout of the repository
 
@@ -140,11 +133,12 @@ Only SIGNOFF PASS from `signoff run signoff/mre.toml` signs the block off.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the model's tests, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its self-test |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make route`, `make finish` | clock tree and routing; fill, final netlist, parasitics, GDS and the routed picture |
-| `make eco` | the flavour-swap ECO on the routed database with its extracted parasitics, then fill, parasitics and GDS again under `build/mre/eco` |
-| `make eco-leaves`, `make eco-hold` | the leaf ECO and the hold ECO of runs 15 and 16 under `build/mre/eco_leaves` and `build/mre/eco_hold`, outside the sign-off path |
-| `make views` | the hand-off views from the ECO's final database: GDS, netlists with and without supplies, SDC per mode, SPEF, LEF abstract with the reserved tracks open, Liberty at SS, TT and FF |
-| `make signoff-checks` | the own checks on the ECO's final layout (skew and clock slew, Vt mix, rules report, four-state and scan-shift simulations, the views check) and their self-tests |
-| `make signoff` | every stage to GDS and the flavour-swap ECO, then `signoff run signoff/mre.toml -D final=build/mre/eco` and the own checks; fails if either fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco` | the flavour-swap ECO of runs 14 and 17 on the routed database with its extracted parasitics, then fill, parasitics and GDS again under `build/mre/eco`; outside the sign-off path |
+| `make eco-leaves` | the leaf ECO on the routed database (clock leaves, skew trim, hold, slew, trunk guides on M6 and M7, a full detailed route, then extraction and flavour swaps in sessions of their own) under `build/mre/eco_leaves` |
+| `make eco-repair` | the repair ECO on the leaf ECO's extraction (slew buffers, clock-gate copies, hold; the changed nets routed again) and its final views under `build/mre/eco_repair` |
+| `make views` | the hand-off views from the final database (`build/mre/eco_repair`): GDS, netlists with and without supplies, SDC per mode, SPEF, LEF abstract with the reserved tracks open, Liberty at SS, TT and FF |
+| `make signoff-checks` | the own checks on the final layout (skew and clock slew, Vt mix, rules report, four-state and scan-shift simulations, the views check) and their self-tests |
+| `make signoff` | every stage to GDS and both ECO stages, then `signoff run signoff/mre.toml -D final=build/mre/eco_repair` and the own checks; fails if either fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `make signoff` from a clean checkout (run 9, commit `1097322`) took 11,684 s
 (3 h 15 min) on this machine with 6 threads (12 in routing), another run
