@@ -81,8 +81,9 @@ ECO_SKEW_TARGET      = 75
 # fewer); a clock leaf with a register clock pin over REPAIR_CLOCK_SLEW
 # (ps, slow corner) gets a copy of its driver for each group of registers but
 # the nearest; hold repaired with REPAIR_HOLD_MARGIN (ps); the changed nets
-# routed again (every net with REPAIR_REROUTE = all); flavour swaps on the
-# new extraction.
+# routed again (every net with REPAIR_REROUTE = all), and the clock trunks on
+# guides on M6 and M7 alone, each doubled on the other trunk layer; flavour
+# swaps on the new extraction.
 REPAIR_ECO_BUILD     = $(BUILD)/eco_repair
 REPAIR_SLEW          = 280
 REPAIR_REACH         = 10
@@ -180,9 +181,9 @@ eco-leaves: finish
 eco-repair: eco-leaves
 	@mkdir -p $(REPAIR_ECO_BUILD)/logs
 	$(STAMP) eco_repair --inputs $(LEAF_ECO_BUILD)/6_final.odb $(LEAF_ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_repair.tcl \
-	    flow/eco_swaps.tcl flow/corners.tcl flow/hold.tcl flow/padding.tcl \
+	    flow/eco_swaps.tcl flow/trunk_guides.tcl flow/corners.tcl flow/hold.tcl flow/padding.tcl \
 	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE \
-	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
+	    CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
 	    HOLD_BUFFER_PERCENT \
 	  --outputs $(REPAIR_ECO_BUILD)/5_route.odb -- \
 	  sh -c 'env ECO_SOURCE=$(LEAF_ECO_BUILD) BUILD=$(REPAIR_ECO_BUILD) $(OPENROAD) -log $(REPAIR_ECO_BUILD)/logs/5_route.log flow/eco_repair.tcl \

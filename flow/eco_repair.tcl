@@ -22,7 +22,9 @@
 #     group gets a copy of the driver at its centre.
 #   - hold: repaired with a margin of REPAIR_HOLD_MARGIN (ps).
 # The new cells are legalized with every other cell locked, the wires of the
-# nets whose pins changed are removed and those nets routed again, and the
+# nets whose pins changed are removed and those nets routed again, the clock
+# trunks get guides on M6 and M7 alone, doubled on the other trunk layer, and
+# are routed again too, and the
 # routed database is written before any extraction. flow/eco_swaps.tcl then
 # extracts, picks the flavour swaps and applies them. REPAIR_REROUTE = all
 # removes every signal and clock wire instead, for a detailed route that
@@ -336,6 +338,41 @@ puts "REPAIR-ECO placement: $changed cells new, moved or resized; wires of $dest
 
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/congestion_repair_eco.rpt
+
+# --- Clock trunks -----------------------------------------------------------
+#
+# Every trunk net gets guides on M6 and M7 alone again (flow/trunk_guides.tcl),
+# since the incremental route above gives a changed trunk net signal layers
+# (run 19: the net into context 0's counter gate, 38 shapes below M6). Each
+# M6 guide of a trunk also gets an M7 guide on the same box, and each M7
+# guide an M6 one, so that the detailed router can move a trunk by a track
+# on the other trunk layer inside its guides. Without them it jogged through
+# M5 (run 19: 643 M5 stubs of at most 0.3 um); with them, a trial on run 19's
+# database kept 295 of its 1,234 trunk shapes below M6, with no routing
+# violation. The trunk nets lose their wires and are routed again in detail.
+source flow/trunk_guides.tcl
+route_trunk_guides
+set tech [ord::get_db_tech]
+set twin_of [dict create \
+  $::env(MIN_TRUNK_LAYER) [$tech findLayer $::env(MAX_TRUNK_LAYER)] \
+  $::env(MAX_TRUNK_LAYER) [$tech findLayer $::env(MIN_TRUNK_LAYER)]]
+set twins 0
+set trunk_wires 0
+foreach net [trunk_nets $block $::env(CLOCK_PORTS)] {
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {[dict exists $twin_of $layer]} {
+      set twin [dict get $twin_of $layer]
+      odb::dbGuide_create $net $twin $twin [$guide getBox] 0
+      incr twins
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunk_wires
+  }
+}
+puts "REPAIR-ECO trunks: $twins guides added on the other trunk layer, wires of $trunk_wires trunk nets removed"
 
 # --- Detailed route ----------------------------------------------------------
 set_thread_count $::env(ROUTE_THREADS)
