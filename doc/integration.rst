@@ -336,10 +336,12 @@ used.
 
 The limitations that the chip team should know are listed below.
 
-* Sign-off passes (run 19), but the clock-trunk rule is open: the own rules
-  report finds 1,234 shapes of clock-trunk wiring below M6 beyond pin
-  access, most of them jogs of at most 0.3 um through M5 between two M6
-  tracks. Release 1.0 is not made while it stands.
+* Sign-off passes (runs 19 and 20), but the clock-trunk rule is open: the
+  own rules report finds 260 shapes of clock-trunk wiring below M6 beyond
+  pin access in run 20 (1,234 in run 19), short jogs through M5 and pin
+  access beyond 1 um. Release 1.0 is not made while it stands. Run 20
+  differs from run 19 only in its trunk wiring and 20 flavour swaps; the
+  figures of this document were measured on run 19.
 * A node that meets the walk limit and parks for lack of an output slot
   resumes only when its port has credit, although the walk-limit copy takes
   none. This weakness is open.

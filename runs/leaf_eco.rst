@@ -170,3 +170,49 @@ The own checks, run by the same target:
   shapes are on ``delaynet_31_clk``, the trunk net into context 0's counter
   gate, which the repair ECO routed again for the gate's copy without trunk
   guides. The target fails on it.
+
+6 Run 20: trunks routed again in the repair ECO
+-----------------------------------------------
+
+A trial on run 19's routed database gave each trunk net's M6 guides a twin
+on M7 on the same box, and each M7 guide a twin on M6, removed the trunk
+wires and routed them again in detail with every other wire kept: 0
+violations, and the rules report fell from 1,234 to 295 trunk shapes below
+M6. The repair ECO now does this after its own global route, with the
+trunks' guides made again on M6 and M7 alone first (``25df4bd``), and run
+20 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` at that commit; the
+leaf ECO and every earlier stage were skipped by their stamps.
+
+=====================  ===================================================================
+Step                   Result
+=====================  ===================================================================
+repair ECO edits       as run 19 (5 slew buffers, one ICG copy, 5 hold buffers)
+trunk guides           372 trunk nets on M6 and M7, 3,762 twin guides, wires of 371
+                       trunk nets removed
+detailed route         17 violations after the second pass, 0 at the end
+extraction             setup +4.0 ps, hold +10.2 ps; 20 flavour swaps: setup +8.2 ps
+=====================  ===================================================================
+
+Sign-off: SIGNOFF PASS ("27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record"); setup +8.2 ps at SS, hold +10.2 ps at FF,
++17.0 ps at TT, +23.9 ps at SS; 48,634 standard cells, 7,181 um2; power
+103.2 mW; IR drop 2.0%.
+
+Its ``signoff-checks`` step did not finish: a ``make rules-report
+THREADS=4`` started by hand in the same folder changed the thread count in
+the stamps of the stages from the floorplan on, and both makes began to
+rebuild the flow; they were stopped in the clock tree stage. The skew
+check, the Vt mix and the rules report then ran on run 20's final views with
+``make -o eco-repair``:
+
+- skew, func: clk 56.8 ps at SS, 47.9 ps at TT, 44.3 ps at FF, apb_clk
+  12.1 ps at most, list banks 2.5 ps at SS; no clock pin over 60 ps.
+- Vt mix: SLVT 4.5% of 48,634 standard cells.
+- rules report (``runs/rules_report_run20.txt``; its header names
+  ``25df4bd-dirty`` because ``--record`` had rewritten ``runs/signoff.csv``):
+  260 trunk shapes below M6 (M5 118, V5 60, M4 36, M3 22, V4 17, M2 7),
+  105 of the M5 shapes at most 0.3 um long, 42 shapes on M2 to M4 longer
+  than 1 um; padding and reserved tracks clean.
+
+The four-state and scan-shift simulations, the views and their check and
+the self-tests were not run on run 20; they passed on run 19.

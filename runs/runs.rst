@@ -32,6 +32,7 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 17     GDS, sign-off       2e67886      -1.7      -1.7       -7.4      0         0      48,518     7,165       `eco_closure`_
 18     ECO on run 14       c40e571      +5.4      0          +2.3      0         0      48,623     7,180       `leaf_eco`_
 19     GDS, sign-off       43ed9fd      +5.3      0          +9.7      0         0      48,634     7,181       `leaf_eco`_
+20     GDS, sign-off       25df4bd      +8.2      0          +10.2     0         0      48,634     7,181       `leaf_eco`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -58,6 +59,8 @@ its clock trunks routed globally on M6 and M7 alone and its database written
 before extraction, judged by a sign-off run on its views that was not
 recorded. Run 19 is the repair ECO on run 18's database and ``make signoff``
 on its views (run record "Leaf ECO with trunk guides, and the repair ECO").
+Run 20 is ``make signoff`` with the repair ECO's trunk step (trunk guides
+on M6 and M7 again, doubled on the other trunk layer) on run 18's database.
 From run 14 on, cells are standard cells without tap, fill or decap
 in the final database, and area is sign-off's cell area.
 

@@ -8,11 +8,11 @@ mre,core_area_um2,33250.8
 mre,die_area_um2,34088.1
 mre,excepted_endpoints,6592
 mre,exceptions,12
-mre,hold_slack_ns,0.009743
+mre,hold_slack_ns,0.010244
 mre,max_delays_ns,1
 mre,period_ns,1
-mre,power_mw,103.225
-mre,setup_slack_ns,0.005331
+mre,power_mw,103.229
+mre,setup_slack_ns,0.008174
 mre,synth_cells,34797
 mre,timed_endpoints,34936
-mre,wire_length_um,581754
+mre,wire_length_um,581852

@@ -12,7 +12,7 @@ It also carries the pipeline's 512-bit metadata bus through two flop stages.
 
 ![Routed layout: macro wall on the south edge, logic band above it, routing on M2 to M7](doc/images/mre_routed.png)
 
-The picture is the routed design of run 19 (run record "Leaf ECO with trunk
+The picture is the routed design of run 20 (run record "Leaf ECO with trunk
 guides, and the repair ECO"), drawn with KLayout from
 `build/mre/eco_repair/6_final.def` by `flow/route_image.py`: macros in grey,
 wires coloured by layer from M2 (blue) to M7 (yellow), with M6 (red) crossing
@@ -20,44 +20,48 @@ the macro wall east-west. The supply mesh and the cells are left out.
 
 ## Targets and results
 
-The targets are the specification's. Sign-off passes: run 19, `make signoff
-SIGNOFF_FLAGS=--record THREADS=8` at commit `43ed9fd`, ended **SIGNOFF PASS**
+The targets are the specification's. Sign-off passes: run 20, `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` at commit `25df4bd`, ended **SIGNOFF PASS**
 ("27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
-record"). Its stamps skipped every stage to the route stage (the inputs of
-run 14's clean-checkout run at `0507ac7`) and the two ECO stages (run at
-`5b8ad5b` on the same flow files), and sign-off judged the repair ECO's
-views. The lock item was not applicable in that folder, which holds no
+record"), as run 19 at `43ed9fd` did before it. Its stamps skipped every
+stage to the leaf ECO (the inputs of run 14's clean-checkout run at
+`0507ac7`, and run 18's leaf ECO), it ran the repair ECO, and sign-off judged
+the repair ECO's views. Of the own checks, run 20 ran the skew check, the Vt
+mix and the rules report (by `make -o eco-repair`, after its own
+`signoff-checks` step had been stopped, see Status); the four-state and
+scan-shift simulations, the views and the self-tests ran on run 19, whose
+database differs only in its trunk wiring and 20 flavour swaps. The lock item was not applicable in that folder, which holds no
 locked limits beside the checkout to compare with; CI compares it. The own
 checks are listed with their results below. The block is not released,
 because the own rules report still finds clock-trunk wiring below M6
 (Status). Function figures come from the sign-off groups design, bench,
-coverage and mutants of run 19. The runs are listed in the runs table (MRE
+coverage and mutants of run 20. The runs are listed in the runs table (MRE
 runs, section 1).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Copies per 1,000 cycles (workload) | at least 990 | 1000 | run 19 sign-off bench |
-| One-node lists of one flow | one copy per cycle (0.99) | 100% (120 copies in 120 cycles) | run 19 sign-off bench |
-| Table access under a miss stream | 9 clk + 6 apb_clk cycles (69 ns) | 50 ns longest | run 19 sign-off bench |
-| First copy, edges after acceptance | at most 10 | 9 | run 19 sign-off bench |
-| Setup, both modes | no negative slack at SS | +5.3 ps in func, +277 ps in shift | run 19 sign-off |
-| Hold, both modes | no negative slack at SS, TT, FF | +9.7 ps at FF, +17.8 ps at TT, +25.9 ps at SS | run 19 sign-off |
-| Skew, each clock, every corner | at most 80 ps | clk 55.5 ps at SS, 47.2 at TT, 43.9 at FF; apb_clk 12.2 ps at most | run 19, `make check-skew` |
-| List-bank clock spread | at most 20 ps | 5.4 ps at SS | run 19, `make check-skew` |
-| Clock-pin slew | at most 60 ps | passes at TT (sign-off) and at every corner (`make check-skew`) | run 19 |
-| Port skew | sign-off's limit | passes | run 19 sign-off |
-| Slew and port buffers | Liberty's 320 ps; a buffer at each port | passes at every corner and mode; every port buffered | run 19 sign-off |
-| Placed cells | about 48,000 | 48,634 standard cells routed (7,181 um2 by sign-off), 37,593 at placement | run 19 sign-off, run 14 |
-| Outline (frozen) | at most 34,089 um2, 217.9 x 156.45 um | die 217.888 x 156.448 um (34,088 um2), core 33,251 um2 | run 19 sign-off |
-| SLVT share of standard cells | at most 25% | 4.5% (of 48,634) | run 19, `make check-vt` |
+| Copies per 1,000 cycles (workload) | at least 990 | 1000 | run 20 sign-off bench |
+| One-node lists of one flow | one copy per cycle (0.99) | 100% (120 copies in 120 cycles) | run 20 sign-off bench |
+| Table access under a miss stream | 9 clk + 6 apb_clk cycles (69 ns) | 50 ns longest | run 20 sign-off bench |
+| First copy, edges after acceptance | at most 10 | 9 | run 20 sign-off bench |
+| Setup, both modes | no negative slack at SS | +8.2 ps in func, +277 ps in shift | run 20 sign-off |
+| Hold, both modes | no negative slack at SS, TT, FF | +10.2 ps at FF, +17.0 ps at TT, +23.9 ps at SS | run 20 sign-off |
+| Skew, each clock, every corner | at most 80 ps | clk 56.8 ps at SS, 47.9 at TT, 44.3 at FF; apb_clk 12.1 ps at most (func) | run 20, `make check-skew` |
+| List-bank clock spread | at most 20 ps | 2.5 ps at SS | run 20, `make check-skew` |
+| Clock-pin slew | at most 60 ps | passes at TT (sign-off) and at every corner (`make check-skew`) | run 20 |
+| Port skew | sign-off's limit | passes | run 20 sign-off |
+| Slew and port buffers | Liberty's 320 ps; a buffer at each port | passes at every corner and mode; every port buffered | run 20 sign-off |
+| Placed cells | about 48,000 | 48,634 standard cells routed (7,181 um2 by sign-off), 37,593 at placement | run 20 sign-off, run 14 |
+| Outline (frozen) | at most 34,089 um2, 217.9 x 156.45 um | die 217.888 x 156.448 um (34,088 um2), core 33,251 um2 | run 20 sign-off |
+| SLVT share of standard cells | at most 25% | 4.5% (of 48,634) | run 20, `make check-vt` |
 | Scan chains | 20, at most 600 flops | 20 of 387 or 388 flops on clk, one of 313 on apb_clk; all 20 shift through the final netlist (scan shift simulation, 20 passed); four-state simulation passes on RTL and netlist | run 19, own checks |
-| Line and branch coverage | at least 90% | 100% and 99.4% | run 19 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | run 19 sign-off |
-| Static IR drop per rail | at most 3% | 2.0% (14.0 mV), fed at the M9 pins; an estimate, since the SRAM power is estimated | run 19 sign-off |
-| DRC and LVS | no class of error beyond a stock block's | passes; the router left no violation | run 19 sign-off |
-| Manufacturability rules report | no exception | 1,234 clock-trunk shapes below M6 beyond pin access on 372 trunk nets, most of them M5 jogs of at most 0.3 um between two M6 tracks; padding and reserved tracks clean (`runs/rules_report_run19.txt`, written by `make rules-report`) | run 19, `make rules-report` |
+| Line and branch coverage | at least 90% | 100% and 99.4% | run 20 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | run 20 sign-off |
+| Static IR drop per rail | at most 3% | 2.0% (14.0 mV), fed at the M9 pins; an estimate, since the SRAM power is estimated | run 20 sign-off |
+| DRC and LVS | no class of error beyond a stock block's | passes; the router left no violation | run 20 sign-off |
+| Manufacturability rules report | no exception | 260 clock-trunk shapes below M6 beyond pin access on 372 trunk nets (run 19: 1,234); padding and reserved tracks clean (`runs/rules_report_run20.txt`, written by `make rules-report`) | run 20, `make rules-report` |
 | Global route | no overflow | 0 | run 14 |
-| Power at the workload | (reported) | 103.2 mW at TT (an estimate: the SRAM power is estimated) | run 19 sign-off |
+| Power at the workload | (reported) | 103.2 mW at TT (an estimate: the SRAM power is estimated) | run 20 sign-off |
 
 Timing rests on the fakeram Liberty, which has only a typical view and is
 derated by 10% at every corner, so every path through an SRAM is an
@@ -74,7 +78,7 @@ Closed: the specification, the review table, the reference model, the RTL,
 the testbench (every run passing, coverage and mutants above their bars),
 the constraints of both modes, scan insertion, the flow from synthesis to
 GDS, the two ECO stages that close timing, slew, clock-pin slew and skew on
-the routed database, sign-off (run 19), the hand-off views and their check,
+the routed database, sign-off (runs 19 and 20), the hand-off views and their check,
 and the own checks, each with a self-test that shows it failing on a broken
 input. CI (`make ci`) holds the front end and the flow through global
 placement.
@@ -91,14 +95,25 @@ record "Leaf ECO with trunk guides, and the repair ECO"):
 * `make eco-repair` reads that extraction, puts a buffer at each group of
   loads still over 280 ps of slew (beside the driver for three loads or
   fewer), gives a far register of a clock leaf over 58 ps a copy of its
-  gate, repairs hold with a 5 ps margin and routes only the changed nets
-  again (run 19).
+  gate, repairs hold with a 5 ps margin, routes the clock trunks again on
+  guides on M6 and M7 alone, each doubled on the other trunk layer, and
+  routes the changed nets and the trunks again in detail (run 20; run 19
+  without the trunk step).
 
 Open, each with its figure, cause and attempts in `signoff/pending`, the one
-list of open items: the rules report (1,234 clock-trunk shapes below M6, most of them the detailed router's one-track jogs through M5, after the leaf ECO's trunk guides halved them), and two mutant survivors
+list of open items: the rules report (260 clock-trunk shapes below M6 in run 20, from 2,517 in run 14: the detailed router's short jogs through M5 and pin access beyond the 1 um window), and two mutant survivors
 that no bench check from the specification can tell apart. Release 1.0 is
 not made while the rules report has exceptions; the hand-off views are
-built from run 19's database by its own checks, and their check passes (abstract with 612 M6 and 852 M7 openings; the three timing models within 10 ps or 5% of the layout's timing; the self-test rejects each of its four faults).
+built from run 19's database by its own checks and not rebuilt on run 20, and their check passes (abstract with 612 M6 and 852 M7 openings; the three timing models within 10 ps or 5% of the layout's timing; the self-test rejects each of its four faults).
+
+Run 20's own `signoff-checks` step did not run to its end. A `make
+rules-report THREADS=4` started by hand in the same build folder while it
+ran changed the thread count that the stamps of the stages from the
+floorplan on include, so both makes began to rebuild the flow from the
+floorplan; both were stopped during the clock tree stage. The skew check,
+the Vt mix and the rules report were then run on run 20's final views with
+the ECO stages held (`make -o eco-repair`). The build folder's placement and
+earlier databases were rewritten by that restart; the final views were not.
 
 A stream in which every descriptor misses runs at about 0.6 descriptors per
 cycle, and a walk-limit copy can wait for credit (specification,
