@@ -205,7 +205,7 @@ rebuild the flow; they were stopped in the clock tree stage. The skew
 check, the Vt mix and the rules report then ran on run 20's final views with
 ``make -o eco-repair``:
 
-- skew, func: clk 56.8 ps at SS, 47.9 ps at TT, 44.3 ps at FF, apb_clk
+- skew (func; shift passes too): clk 56.8 ps at SS, 47.9 ps at TT, 44.3 ps at FF, apb_clk
   12.1 ps at most, list banks 2.5 ps at SS; no clock pin over 60 ps.
 - Vt mix: SLVT 4.5% of 48,634 standard cells.
 - rules report (``runs/rules_report_run20.txt``; its header names

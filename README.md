@@ -46,7 +46,7 @@ runs, section 1).
 | First copy, edges after acceptance | at most 10 | 9 | run 20 sign-off bench |
 | Setup, both modes | no negative slack at SS | +8.2 ps in func, +277 ps in shift | run 20 sign-off |
 | Hold, both modes | no negative slack at SS, TT, FF | +10.2 ps at FF, +17.0 ps at TT, +23.9 ps at SS | run 20 sign-off |
-| Skew, each clock, every corner | at most 80 ps | clk 56.8 ps at SS, 47.9 at TT, 44.3 at FF; apb_clk 12.1 ps at most (func) | run 20, `make check-skew` |
+| Skew, each clock, every corner | at most 80 ps | clk 56.8 ps at SS, 47.9 at TT, 44.3 at FF in func; apb_clk 12.1 ps at most; shift passes too | run 20, `make check-skew` |
 | List-bank clock spread | at most 20 ps | 2.5 ps at SS | run 20, `make check-skew` |
 | Clock-pin slew | at most 60 ps | passes at TT (sign-off) and at every corner (`make check-skew`) | run 20 |
 | Port skew | sign-off's limit | passes | run 20 sign-off |
