@@ -93,9 +93,17 @@ REPAIR_CLOCK_SLEW    = 58
 REPAIR_HOLD_MARGIN   = 5
 REPAIR_REROUTE       = changed
 
-# Sign-off and the own checks read the final views of FINAL_STAGE: the repair
-# ECO (eco-repair) after the leaf ECO, or the flavour-swap ECO (eco) that
-# runs 14 and 17 signed
+# Trunk ECO (flow/eco_trunks.tcl, flow/eco_swaps.tcl) on the repair ECO's
+# final database: each clock trunk with a shape below M6 beyond pin access
+# is routed again ahead of the signal nets with a shape within
+# TRUNK_ECO_REACH um of those shapes; those are then routed around the held
+# trunks; flavour swaps on the new extraction.
+TRUNK_ECO_BUILD      = $(BUILD)/eco_trunks
+TRUNK_ECO_REACH      = 0.5
+
+# Sign-off and the own checks read the final views of FINAL_STAGE: the trunk
+# ECO (eco-trunks) after the leaf and repair ECOs, or the flavour-swap ECO
+# (eco) that runs 14 and 17 signed
 FINAL_STAGE          = eco-repair
 FINAL_BUILD          = $(REPAIR_ECO_BUILD)
 
@@ -106,10 +114,10 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
   ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
   CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_SLEW_TARGET ECO_WIRE_SCALE ECO_HOLD_MARGIN ECO_SKEW_TARGET \
-  REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE
+  REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE TRUNK_ECO_REACH
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
-.PHONY: cts route finish eco eco-leaves eco-repair check-skew check-vt rules-report checks-selftest
+.PHONY: cts route finish eco eco-leaves eco-repair eco-trunks check-skew check-vt rules-report checks-selftest
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -194,6 +202,25 @@ eco-repair: eco-leaves
 	  --outputs $(REPAIR_ECO_BUILD)/6_final.odb $(REPAIR_ECO_BUILD)/6_final.def $(REPAIR_ECO_BUILD)/6_final.v $(REPAIR_ECO_BUILD)/6_final.spef \
 	    $(REPAIR_ECO_BUILD)/6_final.gds -- \
 	  env BUILD=$(REPAIR_ECO_BUILD) $(OPENROAD) -log $(REPAIR_ECO_BUILD)/logs/6_final.log flow/finish.tcl
+
+# The trunk ECO routes the failing clock trunks again ahead of the signal
+# nets beside them, and those around the trunks, on the repair ECO's final
+# database (flow/eco_trunks.tcl); then extraction and flavour swaps as above.
+eco-trunks: eco-repair
+	@mkdir -p $(TRUNK_ECO_BUILD)/logs
+	$(STAMP) eco_trunks --inputs $(REPAIR_ECO_BUILD)/6_final.odb $(SDC_FUNC) flow/eco_trunks.tcl flow/eco_swaps.tcl \
+	    flow/trunk_guides.tcl flow/corners.tcl \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN TRUNK_ECO_REACH PIN_ACCESS_REACH \
+	    CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
+	  --outputs $(TRUNK_ECO_BUILD)/5_route.odb -- \
+	  sh -c 'env ECO_SOURCE=$(REPAIR_ECO_BUILD) BUILD=$(TRUNK_ECO_BUILD) $(OPENROAD) -log $(TRUNK_ECO_BUILD)/logs/5_route.log flow/eco_trunks.tcl \
+	    && env SWAP_STEP=pick BUILD=$(TRUNK_ECO_BUILD) $(OPENROAD) -log $(TRUNK_ECO_BUILD)/logs/5_swaps.log flow/eco_swaps.tcl \
+	    && env SWAP_STEP=apply BUILD=$(TRUNK_ECO_BUILD) $(OPENROAD) -log $(TRUNK_ECO_BUILD)/logs/5_apply.log flow/eco_swaps.tcl'
+	BUILD=$(TRUNK_ECO_BUILD) $(STAMP) finish --inputs $(TRUNK_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
+	  --vars PLATFORM THREADS FILL_CELLS \
+	  --outputs $(TRUNK_ECO_BUILD)/6_final.odb $(TRUNK_ECO_BUILD)/6_final.def $(TRUNK_ECO_BUILD)/6_final.v $(TRUNK_ECO_BUILD)/6_final.spef \
+	    $(TRUNK_ECO_BUILD)/6_final.gds -- \
+	  env BUILD=$(TRUNK_ECO_BUILD) $(OPENROAD) -log $(TRUNK_ECO_BUILD)/logs/6_final.log flow/finish.tcl
 
 # ---------------------------------------------------------------------------
 # Layout checks

@@ -1,0 +1,402 @@
+# ---------------------------------------------------------------------------
+# eco_trunks.tcl : clock trunks routed again ahead of the signal nets around
+#                  them, on the repair ECO's routed database
+# ---------------------------------------------------------------------------
+#
+# After the repair ECO, a few clock trunks still leave M6 and M7 (run 20:
+# 260 shapes at 71 places on 41 trunk nets). Two kinds remain, and both
+# come from routing the trunks together with the signal nets beside them:
+#   - an M6 trunk changes track through a short M5 jog where a signal net
+#     changes track the other way across the same reserved track (run 20,
+#     apb_clk at x 90.9 um: the trunk and net628 swap tracks 71.31 and
+#     71.50 um, each through M5);
+#   - pin access runs along M2, M3 or M4 for more than PIN_ACCESS_REACH um
+#     where signal wires fill the column above the pin.
+# This stage routes those trunks first, on the tracks that the signal nets
+# beside them held:
+#   1. the trunk nets with a shape below MIN_TRUNK_LAYER outside pin access
+#      are found as the rules report finds them; every signal net with a
+#      shape within TRUNK_ECO_REACH um of such a shape is a neighbour;
+#   2. the trunks get guides on M6 and M7 alone, doubled on the other trunk
+#      layer (flow/trunk_guides.tcl); the failing trunks and their
+#      neighbours lose their wires; the neighbours are marked special, so
+#      that the detailed router leaves them unrouted, and every other trunk
+#      is held as fixed special wiring; the failing trunks are routed;
+#   3. every trunk is held as fixed special wiring, the neighbours are
+#      released and routed around the trunks;
+#   4. the special marks and the copies of the trunk wiring are removed.
+# The routed database is written before any extraction; flow/eco_swaps.tcl
+# then extracts, picks the flavour swaps and applies them.
+
+set source_build $::env(ECO_SOURCE)
+set build        $::env(BUILD)
+
+read_db $source_build/6_final.odb
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDefUnits]
+file mkdir $build/reports
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_TRUNK_LAYER)-$::env(MAX_TRUNK_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+source flow/trunk_guides.tcl
+
+# --- Shapes --------------------------------------------------------------------
+
+# Shapes of a net's wire as {layer xmin ymin xmax ymax via x y}: via is the
+# via master for a via (each of its boxes listed with the same via), and
+# empty for a wire segment.
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set center [$shape getViaXY]
+        if {[llength $center] == 2} {
+          lassign $center x y
+        }
+        foreach box [$via getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] \
+            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $via $x $y]
+        }
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] {} 0 0]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Layers of the trunk: routing layers MIN_TRUNK_LAYER to MAX_TRUNK_LAYER and
+# the cuts between them
+set lowest  [[$tech findLayer $::env(MIN_TRUNK_LAYER)] getRoutingLevel]
+set highest [[$tech findLayer $::env(MAX_TRUNK_LAYER)] getRoutingLevel]
+set trunk_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    set level_low  [[$layer getLowerLayer] getRoutingLevel]
+    set level_high [[$layer getUpperLayer] getRoutingLevel]
+  } else {
+    set level_low  [$layer getRoutingLevel]
+    set level_high $level_low
+  }
+  if {$level_low >= $lowest && $level_high <= $highest} {
+    lappend trunk_layers [$layer getName]
+  }
+}
+
+# Shapes of a trunk net below the trunk layers that do not lie wholly within
+# PIN_ACCESS_REACH of one of its pins
+proc low_shapes {net} {
+  set reach [expr {round($::env(PIN_ACCESS_REACH) * $::dbu)}]
+  set pins {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                       [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set low {}
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2
+    if {$layer in $::trunk_layers} {
+      continue
+    }
+    set inside 0
+    foreach pin $pins {
+      lassign $pin px1 py1 px2 py2
+      if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend low [lrange $shape 0 4]
+    }
+  }
+  return $low
+}
+
+proc count_low {nets} {
+  set count 0
+  foreach net $nets {
+    incr count [llength [low_shapes $net]]
+  }
+  return $count
+}
+
+# --- Held wiring ------------------------------------------------------------------
+
+# A held net keeps its wire, is marked special and gets a fixed special copy
+# of that wire, which the detailed router reads as an obstacle of the net
+# and never moves. The wire itself is not read while the net is special.
+proc hold_net {net} {
+  set swire [odb::dbSWire_create $net FIXED]
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2 via x y
+    if {$via eq ""} {
+      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 NONE
+    }
+  }
+  # each via once, at its centre
+  set placed [dict create]
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2 via x y
+    if {$via ne "" && ![dict exists $placed "$via $x $y"]} {
+      dict set placed "$via $x $y" 1
+      odb::dbSBox_create $swire $via $x $y NONE
+    }
+  }
+  $net setSpecial
+}
+
+proc release_net {net} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+}
+
+# The detailed router stops on the guides of a special net, whose pins it
+# does not access (DRT-0218). A special net's guides are kept aside and
+# given back when it is released.
+set stashed [dict create]
+proc stash_guides {net} {
+  set kept {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend kept [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set ::stashed $net $kept
+  $net clearGuides
+}
+
+proc restore_guides {net} {
+  foreach kept [dict get $::stashed $net] {
+    lassign $kept layer via_layer x1 y1 x2 y2 congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+  dict unset ::stashed $net
+}
+
+# --- Failing trunks and their neighbours ----------------------------------------
+
+set trunks [trunk_nets $block $::env(CLOCK_PORTS)]
+set trunk_set [dict create]
+foreach net $trunks {
+  dict set trunk_set $net 1
+}
+
+set failing {}
+set sites {}
+set low_before 0
+foreach net $trunks {
+  set low [low_shapes $net]
+  if {[llength $low] > 0} {
+    lappend failing $net
+    incr low_before [llength $low]
+    lappend sites {*}$low
+  }
+}
+puts "TRUNK-ECO start: [llength $trunks] trunk nets, $low_before shapes below $::env(MIN_TRUNK_LAYER)\
+      outside pin access on [llength $failing] nets"
+if {[llength $failing] == 0} {
+  puts "TRUNK-ECO nothing to route again"
+}
+
+# Sites grown by TRUNK_ECO_REACH, binned on a coarse grid for the search
+set grow [expr {round($::env(TRUNK_ECO_REACH) * $dbu)}]
+set bin  [expr {5 * $dbu}]
+set bins [dict create]
+foreach site $sites {
+  lassign $site layer x1 y1 x2 y2
+  set box [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+  for {set bx [expr {[lindex $box 0] / $bin}]} {$bx <= [lindex $box 2] / $bin} {incr bx} {
+    for {set by [expr {[lindex $box 1] / $bin}]} {$by <= [lindex $box 3] / $bin} {incr by} {
+      dict lappend bins "$bx $by" $box
+    }
+  }
+}
+
+proc near_site {x1 y1 x2 y2} {
+  for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
+    for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
+      if {![dict exists $::bins "$bx $by"]} {
+        continue
+      }
+      foreach box [dict get $::bins "$bx $by"] {
+        lassign $box sx1 sy1 sx2 sy2
+        if {$x1 <= $sx2 && $x2 >= $sx1 && $y1 <= $sy2 && $y2 >= $sy1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set neighbours {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $trunk_set $net] || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2
+    if {[near_site $x1 $y1 $x2 $y2]} {
+      lappend neighbours $net
+      break
+    }
+  }
+}
+puts "TRUNK-ECO neighbours: [llength $neighbours] signal nets within $::env(TRUNK_ECO_REACH) um of those shapes"
+
+# --- Guides -------------------------------------------------------------------------
+
+route_trunk_guides
+set twin_of [dict create \
+  $::env(MIN_TRUNK_LAYER) [$tech findLayer $::env(MAX_TRUNK_LAYER)] \
+  $::env(MAX_TRUNK_LAYER) [$tech findLayer $::env(MIN_TRUNK_LAYER)]]
+set twins 0
+foreach net $failing {
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {[dict exists $twin_of $layer]} {
+      set twin [dict get $twin_of $layer]
+      odb::dbGuide_create $net $twin $twin [$guide getBox] 0
+      incr twins
+    }
+  }
+}
+puts "TRUNK-ECO guides: $twins guides added on the other trunk layer of the failing trunks"
+
+# The flavour swaps of the repair ECO left their cells without pin access
+# while the rest keep the router's earlier access points, and the detailed
+# router then stops while it writes its access points back (a segmentation
+# fault in dbITerm::setAccessPoint, seen on this database). Pin access is
+# cleared for every cell, so that the router computes it anew.
+proc reset_pin_access {} {
+  set top -1
+  foreach inst [[ord::get_db_block] getInsts] {
+    set top [expr {max($top, [$inst getPinAccessIdx])}]
+    $inst setPinAccessIdx -1
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      for {set index 0} {$index <= $top} {incr index} {
+        $master clearPinAccess $index
+      }
+    }
+  }
+}
+
+proc route_pass {label} {
+  set report $::build/reports/trunk_eco_drc_$label.rpt
+  reset_pin_access
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route \
+    -output_drc      $report \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+    -verbose 1
+  set violations 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    set violations [llength [regexp -all -inline -line {^violation type} [read $stream]]]
+    close $stream
+  }
+  puts "TRUNK-ECO $label detailed route violations: $violations"
+  return $violations
+}
+
+proc wire_count {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# --- Pass 1: failing trunks ahead of their neighbours -----------------------------
+
+set failing_set [dict create]
+foreach net $failing {
+  dict set failing_set $net 1
+  odb::dbWire_destroy [$net getWire]
+}
+foreach net $neighbours {
+  odb::dbWire_destroy [$net getWire]
+  stash_guides $net
+  $net setSpecial
+}
+set held {}
+foreach net $trunks {
+  if {![dict exists $failing_set $net]} {
+    hold_net $net
+    stash_guides $net
+    lappend held $net
+  }
+}
+puts "TRUNK-ECO pass 1: [llength $failing] trunks routed, [llength $neighbours] neighbours left unrouted,\
+      [llength $held] trunks held"
+set violations_1 [route_pass trunks]
+if {[wire_count $failing] != [llength $failing]} {
+  error "TRUNK-ECO pass 1 left [expr {[llength $failing] - [wire_count $failing]}] failing trunks unrouted"
+}
+if {[wire_count $held] != [llength $held]} {
+  error "TRUNK-ECO pass 1 removed the wires of [expr {[llength $held] - [wire_count $held]}] held trunks"
+}
+puts "TRUNK-ECO pass 1: [count_low $failing] shapes of the failing trunks below $::env(MIN_TRUNK_LAYER) outside pin access"
+write_db $build/5_route_trunks.odb
+
+# --- Pass 2: neighbours around the held trunks ---------------------------------------
+
+foreach net $failing {
+  hold_net $net
+  stash_guides $net
+}
+foreach net $neighbours {
+  $net clearSpecial
+  restore_guides $net
+}
+set violations_2 [route_pass neighbours]
+if {[wire_count $neighbours] != [llength $neighbours]} {
+  error "TRUNK-ECO pass 2 left [expr {[llength $neighbours] - [wire_count $neighbours]}] neighbours unrouted"
+}
+
+if {[wire_count $trunks] != [llength $trunks]} {
+  error "TRUNK-ECO pass 2 removed the wires of [expr {[llength $trunks] - [wire_count $trunks]}] held trunks"
+}
+foreach net $trunks {
+  release_net $net
+  restore_guides $net
+}
+set low_after [count_low $trunks]
+puts "TRUNK-ECO end: $low_after trunk shapes below $::env(MIN_TRUNK_LAYER) outside pin access (start $low_before),\
+      detailed route violations $violations_2"
+
+write_db $build/5_route_unswapped.odb
