@@ -147,26 +147,30 @@ proc count_low {nets} {
 
 # --- Held wiring ------------------------------------------------------------------
 
-# A held net keeps its wire, is marked special and gets a fixed special copy
-# of that wire, which the detailed router reads as an obstacle of the net
-# and never moves. The wire itself is not read while the net is special.
+# A held net gets a fixed special copy of its wire, which the detailed router
+# reads as an obstacle of the net and never moves, and is marked special.
+# The router removes the wire of a special net when it writes its result
+# (seen here: pass 1 took the wires of all 308 held trunks), so the wire
+# itself is detached from the net while it is held and attached again when
+# the net is released.
+set detached [dict create]
 proc hold_net {net} {
+  set shapes [wire_shapes $net]
   set swire [odb::dbSWire_create $net FIXED]
-  foreach shape [wire_shapes $net] {
+  set placed [dict create]
+  foreach shape $shapes {
     lassign $shape layer x1 y1 x2 y2 via x y
     if {$via eq ""} {
       odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 NONE
-    }
-  }
-  # each via once, at its centre
-  set placed [dict create]
-  foreach shape [wire_shapes $net] {
-    lassign $shape layer x1 y1 x2 y2 via x y
-    if {$via ne "" && ![dict exists $placed "$via $x $y"]} {
+    } elseif {![dict exists $placed "$via $x $y"]} {
+      # each via once, at its centre
       dict set placed "$via $x $y" 1
       odb::dbSBox_create $swire $via $x $y NONE
     }
   }
+  set wire [$net getWire]
+  $wire detach
+  dict set ::detached $net $wire
   $net setSpecial
 }
 
@@ -175,6 +179,8 @@ proc release_net {net} {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
+  [dict get $::detached $net] attach $net
+  dict unset ::detached $net
 }
 
 # The detailed router stops on the guides of a special net, whose pins it
@@ -367,11 +373,7 @@ set violations_1 [route_pass trunks]
 if {[wire_count $failing] != [llength $failing]} {
   error "TRUNK-ECO pass 1 left [expr {[llength $failing] - [wire_count $failing]}] failing trunks unrouted"
 }
-if {[wire_count $held] != [llength $held]} {
-  error "TRUNK-ECO pass 1 removed the wires of [expr {[llength $held] - [wire_count $held]}] held trunks"
-}
 puts "TRUNK-ECO pass 1: [count_low $failing] shapes of the failing trunks below $::env(MIN_TRUNK_LAYER) outside pin access"
-write_db $build/5_route_trunks.odb
 
 # --- Pass 2: neighbours around the held trunks ---------------------------------------
 
@@ -388,12 +390,12 @@ if {[wire_count $neighbours] != [llength $neighbours]} {
   error "TRUNK-ECO pass 2 left [expr {[llength $neighbours] - [wire_count $neighbours]}] neighbours unrouted"
 }
 
-if {[wire_count $trunks] != [llength $trunks]} {
-  error "TRUNK-ECO pass 2 removed the wires of [expr {[llength $trunks] - [wire_count $trunks]}] held trunks"
-}
 foreach net $trunks {
   release_net $net
   restore_guides $net
+}
+if {[wire_count $trunks] != [llength $trunks]} {
+  error "TRUNK-ECO [expr {[llength $trunks] - [wire_count $trunks]}] trunks have no wire after pass 2"
 }
 set low_after [count_low $trunks]
 puts "TRUNK-ECO end: $low_after trunk shapes below $::env(MIN_TRUNK_LAYER) outside pin access (start $low_before),\
