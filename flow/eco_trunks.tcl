@@ -347,29 +347,112 @@ proc wire_count {nets} {
   return $count
 }
 
-# --- Pass 1: failing trunks ahead of their neighbours -----------------------------
+# --- Lower layers blocked outside pin access --------------------------------------
+
+# Windows of pin access: every pin of a failing trunk grown by
+# PIN_ACCESS_REACH, as the rules report reads pin access.
+proc pin_windows {nets} {
+  set reach [expr {round($::env(PIN_ACCESS_REACH) * $::dbu)}]
+  set windows {}
+  foreach net $nets {
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  return $windows
+}
+
+# Rectangles that cover the die outside the windows, slab by slab in y
+proc outside_windows {windows} {
+  set die [[ord::get_db_block] getDieArea]
+  set edges [list [$die yMin] [$die yMax]]
+  foreach window $windows {
+    lassign $window x1 y1 x2 y2
+    lappend edges [expr {max($y1, [$die yMin])}] [expr {min($y2, [$die yMax])}]
+  }
+  set edges [lsort -integer -unique $edges]
+  set boxes {}
+  for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+    set ya [lindex $edges $i]
+    set yb [lindex $edges [expr {$i + 1}]]
+    set spans {}
+    foreach window $windows {
+      lassign $window x1 y1 x2 y2
+      if {$y1 < $yb && $y2 > $ya} {
+        lappend spans [list $x1 $x2]
+      }
+    }
+    set x [$die xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x1 x2
+      if {$x1 > $x} {
+        lappend boxes [list $x $ya $x1 $yb]
+      }
+      set x [expr {max($x, $x2)}]
+    }
+    if {$x < [$die xMax]} {
+      lappend boxes [list $x $ya [$die xMax] $yb]
+    }
+  }
+  return $boxes
+}
+
+# --- Pass 1: failing trunks, with every other net held -----------------------------
+#
+# Run 21's first trial routed the failing trunks with only the other trunks
+# held and the neighbours unrouted: 232 of the 260 shapes came back, so the
+# router takes M5 jogs and long pin access on its own, not for want of
+# room. Pass 1 therefore holds every other routed net as well and blocks
+# the routing layers below MIN_TRUNK_LAYER outside the windows of pin
+# access of the failing trunks, so that their wiring below M6 can only lie
+# within pin access.
 
 set failing_set [dict create]
 foreach net $failing {
   dict set failing_set $net 1
   odb::dbWire_destroy [$net getWire]
 }
+set neighbour_set [dict create]
 foreach net $neighbours {
+  dict set neighbour_set $net 1
   odb::dbWire_destroy [$net getWire]
   stash_guides $net
   $net setSpecial
 }
 set held {}
-foreach net $trunks {
-  if {![dict exists $failing_set $net]} {
-    hold_net $net
-    stash_guides $net
-    lappend held $net
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $failing_set $net]} {
+    continue
+  }
+  hold_net $net
+  stash_guides $net
+  lappend held $net
+}
+
+set blocked_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"
+      && [$layer getRoutingLevel] >= [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+      && [$layer getRoutingLevel] < $lowest} {
+    lappend blocked_layers $layer
+  }
+}
+set windows [pin_windows $failing]
+set blockages {}
+foreach box [outside_windows $windows] {
+  foreach layer $blocked_layers {
+    lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
   }
 }
 puts "TRUNK-ECO pass 1: [llength $failing] trunks routed, [llength $neighbours] neighbours left unrouted,\
-      [llength $held] trunks held"
+      [llength $held] nets held; [llength $blockages] blockages on [llength $blocked_layers] layers\
+      outside [llength $windows] windows of pin access"
 set violations_1 [route_pass trunks]
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 if {[wire_count $failing] != [llength $failing]} {
   error "TRUNK-ECO pass 1 left [expr {[llength $failing] - [wire_count $failing]}] failing trunks unrouted"
 }
@@ -380,6 +463,12 @@ puts "TRUNK-ECO pass 1: [count_low $failing] shapes of the failing trunks below 
 foreach net $failing {
   hold_net $net
   stash_guides $net
+}
+foreach net $held {
+  if {![dict exists $::trunk_set $net]} {
+    release_net $net
+    restore_guides $net
+  }
 }
 foreach net $neighbours {
   $net clearSpecial
@@ -396,6 +485,9 @@ foreach net $trunks {
 }
 if {[wire_count $trunks] != [llength $trunks]} {
   error "TRUNK-ECO [expr {[llength $trunks] - [wire_count $trunks]}] trunks have no wire after pass 2"
+}
+if {[dict size $detached] > 0} {
+  error "TRUNK-ECO [dict size $detached] nets are still held"
 }
 set low_after [count_low $trunks]
 puts "TRUNK-ECO end: $low_after trunk shapes below $::env(MIN_TRUNK_LAYER) outside pin access (start $low_before),\
