@@ -1,30 +1,34 @@
 # ---------------------------------------------------------------------------
-# eco_trunks.tcl : clock trunks routed again ahead of the signal nets around
-#                  them, on the repair ECO's routed database
+# eco_trunks.tcl : failing clock trunks routed again on M6 and M7, on the
+#                  repair ECO's routed database
 # ---------------------------------------------------------------------------
 #
 # After the repair ECO, a few clock trunks still leave M6 and M7 (run 20:
-# 260 shapes at 71 places on 41 trunk nets). Two kinds remain, and both
-# come from routing the trunks together with the signal nets beside them:
-#   - an M6 trunk changes track through a short M5 jog where a signal net
-#     changes track the other way across the same reserved track (run 20,
-#     apb_clk at x 90.9 um: the trunk and net628 swap tracks 71.31 and
-#     71.50 um, each through M5);
-#   - pin access runs along M2, M3 or M4 for more than PIN_ACCESS_REACH um
-#     where signal wires fill the column above the pin.
-# This stage routes those trunks first, on the tracks that the signal nets
-# beside them held:
+# 260 shapes on 64 of 372 trunk nets). Two kinds remain:
+#   - an M6 trunk changes track through a short M5 jog, often where a
+#     signal net changes track the other way across the same reserved track
+#     (run 20, apb_clk at x 90.9 um: the trunk and net628 swap tracks 71.31
+#     and 71.50 um, each through M5);
+#   - pin access runs along M2, M3 or M4 for more than PIN_ACCESS_REACH um.
+# Routing the failing trunks alone, with their neighbours unrouted and the
+# other trunks held, brought back 232 of the 260 shapes (first trial of run
+# 21): the router takes those paths on its own, not for want of room.
+# This stage routes those trunks again with the lower layers closed to them:
 #   1. the trunk nets with a shape below MIN_TRUNK_LAYER outside pin access
 #      are found as the rules report finds them; every signal net with a
 #      shape within TRUNK_ECO_REACH um of such a shape is a neighbour;
 #   2. the trunks get guides on M6 and M7 alone, doubled on the other trunk
 #      layer (flow/trunk_guides.tcl); the failing trunks and their
-#      neighbours lose their wires; the neighbours are marked special, so
-#      that the detailed router leaves them unrouted, and every other trunk
-#      is held as fixed special wiring; the failing trunks are routed;
-#   3. every trunk is held as fixed special wiring, the neighbours are
-#      released and routed around the trunks;
-#   4. the special marks and the copies of the trunk wiring are removed.
+#      neighbours lose their wires;
+#   3. pass 1: the neighbours are marked special, so that the detailed
+#      router leaves them unrouted; every other routed net is held as fixed
+#      special wiring; M1 to M5 are blocked outside the failing trunks'
+#      windows of pin access (each pin grown by PIN_ACCESS_REACH); the
+#      failing trunks are routed;
+#   4. pass 2: the blockages are removed, every trunk is held, the other
+#      nets are released, and the neighbours are routed around the trunks;
+#   5. every net is released: the special marks and the copies of the
+#      wiring are removed, and the wires and guides given back.
 # The routed database is written before any extraction; flow/eco_swaps.tcl
 # then extracts, picks the flavour swaps and applies them.
 
@@ -199,8 +203,11 @@ proc stash_guides {net} {
   $net clearGuides
 }
 
+# A new guide goes to the head of the net's list, and the detailed router
+# reads the list in order (given back in the order read, 1,002 nets failed
+# with DRT-0218), so the guides are created last to first.
 proc restore_guides {net} {
-  foreach kept [dict get $::stashed $net] {
+  foreach kept [lreverse [dict get $::stashed $net]] {
     lassign $kept layer via_layer x1 y1 x2 y2 congested jumper to_term
     set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
     $guide setIsJumper $jumper
@@ -401,13 +408,10 @@ proc outside_windows {windows} {
 
 # --- Pass 1: failing trunks, with every other net held -----------------------------
 #
-# Run 21's first trial routed the failing trunks with only the other trunks
-# held and the neighbours unrouted: 232 of the 260 shapes came back, so the
-# router takes M5 jogs and long pin access on its own, not for want of
-# room. Pass 1 therefore holds every other routed net as well and blocks
-# the routing layers below MIN_TRUNK_LAYER outside the windows of pin
-# access of the failing trunks, so that their wiring below M6 can only lie
-# within pin access.
+# Every other routed net is held, and the routing layers below
+# MIN_TRUNK_LAYER are blocked outside the windows of pin access of the
+# failing trunks, so that their wiring below M6 can only lie within pin
+# access.
 
 set failing_set [dict create]
 foreach net $failing {
@@ -433,9 +437,7 @@ foreach net [$block getNets] {
 
 set blocked_layers {}
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"
-      && [$layer getRoutingLevel] >= [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
-      && [$layer getRoutingLevel] < $lowest} {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $lowest} {
     lappend blocked_layers $layer
   }
 }
@@ -456,7 +458,16 @@ foreach blockage $blockages {
 if {[wire_count $failing] != [llength $failing]} {
   error "TRUNK-ECO pass 1 left [expr {[llength $failing] - [wire_count $failing]}] failing trunks unrouted"
 }
-puts "TRUNK-ECO pass 1: [count_low $failing] shapes of the failing trunks below $::env(MIN_TRUNK_LAYER) outside pin access"
+set stream [open $build/reports/trunk_eco_pass1.txt w]
+set low_1 0
+foreach net $failing {
+  foreach shape [low_shapes $net] {
+    puts $stream "[$net getName] $shape"
+    incr low_1
+  }
+}
+close $stream
+puts "TRUNK-ECO pass 1: $low_1 shapes of the failing trunks below $::env(MIN_TRUNK_LAYER) outside pin access"
 
 # --- Pass 2: neighbours around the held trunks ---------------------------------------
 
