@@ -95,11 +95,16 @@ REPAIR_REROUTE       = changed
 
 # Trunk ECO (flow/eco_trunks.tcl, flow/eco_swaps.tcl) on the repair ECO's
 # final database: each clock trunk with a shape below M6 beyond pin access
-# is routed again ahead of the signal nets with a shape within
-# TRUNK_ECO_REACH um of those shapes; those are then routed around the held
-# trunks; flavour swaps on the new extraction.
+# is routed again with every other net held, the signal nets with a shape
+# within TRUNK_ECO_REACH um of those shapes unrouted, and M1 to M5 blocked
+# outside windows of pin access (each pin grown by PIN_ACCESS_REACH, by at
+# most half the gap to the net's nearest other pin less TRUNK_ECO_GAP um,
+# and by at least TRUNK_ECO_STACK um); those signal nets are then routed
+# around the held trunks; flavour swaps on the new extraction.
 TRUNK_ECO_BUILD      = $(BUILD)/eco_trunks
 TRUNK_ECO_REACH      = 0.5
+TRUNK_ECO_GAP        = 0.1
+TRUNK_ECO_STACK      = 0.15
 
 # Sign-off and the own checks read the final views of FINAL_STAGE: the trunk
 # ECO (eco-trunks) after the leaf and repair ECOs, or the flavour-swap ECO
@@ -114,7 +119,7 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
   ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
   CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_SLEW_TARGET ECO_WIRE_SCALE ECO_HOLD_MARGIN ECO_SKEW_TARGET \
-  REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE TRUNK_ECO_REACH
+  REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE TRUNK_ECO_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
 .PHONY: cts route finish eco eco-leaves eco-repair eco-trunks check-skew check-vt rules-report checks-selftest
@@ -210,7 +215,7 @@ eco-trunks: eco-repair
 	@mkdir -p $(TRUNK_ECO_BUILD)/logs
 	$(STAMP) eco_trunks --inputs $(REPAIR_ECO_BUILD)/6_final.odb $(SDC_FUNC) flow/eco_trunks.tcl flow/eco_swaps.tcl \
 	    flow/trunk_guides.tcl flow/corners.tcl \
-	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN TRUNK_ECO_REACH PIN_ACCESS_REACH \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN TRUNK_ECO_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK PIN_ACCESS_REACH \
 	    CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
 	  --outputs $(TRUNK_ECO_BUILD)/5_route.odb -- \
 	  sh -c 'env ECO_SOURCE=$(REPAIR_ECO_BUILD) BUILD=$(TRUNK_ECO_BUILD) $(OPENROAD) -log $(TRUNK_ECO_BUILD)/logs/5_route.log flow/eco_trunks.tcl \

@@ -23,8 +23,8 @@
 #   3. pass 1: the neighbours are marked special, so that the detailed
 #      router leaves them unrouted; every other routed net is held as fixed
 #      special wiring; M1 to M5 are blocked outside the failing trunks'
-#      windows of pin access (each pin grown by PIN_ACCESS_REACH); the
-#      failing trunks are routed;
+#      windows of pin access (each pin grown by PIN_ACCESS_REACH, less where
+#      two pins of a net are close); the failing trunks are routed;
 #   4. pass 2: the blockages are removed, every trunk is held, the other
 #      nets are released, and the neighbours are routed around the trunks;
 #   5. every net is released: the special marks and the copies of the
@@ -357,15 +357,38 @@ proc wire_count {nets} {
 # --- Lower layers blocked outside pin access --------------------------------------
 
 # Windows of pin access: every pin of a failing trunk grown by
-# PIN_ACCESS_REACH, as the rules report reads pin access.
+# PIN_ACCESS_REACH, as the rules report reads pin access, but never so far
+# that two windows of one net overlap. With overlapping windows the router
+# joined nearby pins below M6 inside their union (run 21, second trial: 89
+# shapes, such as 1.9 um of M3 between two pins of clknet_0_apb_clk), which
+# lies within no single window. Each window is therefore grown by at most
+# half the gap to the nearest other pin of its net, less TRUNK_ECO_GAP um,
+# and by at least TRUNK_ECO_STACK um, the room of a via stack; two pins so
+# close that their windows still overlap lie within one report window of
+# each other.
 proc pin_windows {nets} {
   set reach [expr {round($::env(PIN_ACCESS_REACH) * $::dbu)}]
+  set gap   [expr {round($::env(TRUNK_ECO_GAP) * $::dbu)}]
+  set stack [expr {round($::env(TRUNK_ECO_STACK) * $::dbu)}]
   set windows {}
   foreach net $nets {
+    set boxes {}
     foreach term [concat [$net getITerms] [$net getBTerms]] {
       set box [$term getBBox]
-      lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set grow $reach
+      foreach other $boxes {
+        if {$other eq $box} {
+          continue
+        }
+        lassign $other u1 v1 u2 v2
+        set apart [expr {max(0, $u1 - $x2, $x1 - $u2, $v1 - $y2, $y1 - $v2)}]
+        set grow [expr {min($grow, max($stack, ($apart - $gap) / 2))}]
+      }
+      lappend windows [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
     }
   }
   return $windows
