@@ -434,19 +434,23 @@ proc outside_windows {windows} {
 # Every other routed net is held, and the routing layers below
 # MIN_TRUNK_LAYER are blocked outside the windows of pin access of the
 # failing trunks, so that their wiring below M6 can only lie within pin
-# access.
+# access. The blockages cannot tell one net from another, so a trunk can
+# still run below M6 inside the window of another failing trunk (run 21,
+# third trial: 44 shapes on 20 nets after one round). Pass 1 therefore works
+# in rounds: a trunk that comes out within pin access is held, and the
+# rest are routed again with only their own windows open, for at most
+# TRUNK_ECO_ROUNDS rounds.
 
-set failing_set [dict create]
-foreach net $failing {
-  dict set failing_set $net 1
-  odb::dbWire_destroy [$net getWire]
-}
 set neighbour_set [dict create]
 foreach net $neighbours {
   dict set neighbour_set $net 1
   odb::dbWire_destroy [$net getWire]
   stash_guides $net
   $net setSpecial
+}
+set failing_set [dict create]
+foreach net $failing {
+  dict set failing_set $net 1
 }
 set held {}
 foreach net [$block getNets] {
@@ -464,64 +468,116 @@ foreach layer [$tech getLayers] {
     lappend blocked_layers $layer
   }
 }
-set windows [pin_windows $failing]
-set blockages {}
-foreach box [outside_windows $windows] {
-  foreach layer $blocked_layers {
-    lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
+
+# Nets named in a report of routing violations
+proc violation_nets {report} {
+  set names {}
+  if {[file exists $report]} {
+    set stream [open $report]
+    foreach {all name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+      lappend names $name
+    }
+    close $stream
+  }
+  return [lsort -unique $names]
+}
+
+set round_nets $failing
+set violation_names {}
+for {set round 1} {$round <= $::env(TRUNK_ECO_ROUNDS)} {incr round} {
+  foreach net $round_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set windows [pin_windows $round_nets]
+  set blockages {}
+  foreach box [outside_windows $windows] {
+    foreach layer $blocked_layers {
+      lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
+    }
+  }
+  puts "TRUNK-ECO pass 1 round $round: [llength $round_nets] trunks routed, [llength $neighbours] neighbours\
+        left unrouted, [llength $held] nets held; [llength $blockages] blockages on [llength $blocked_layers]\
+        layers outside [llength $windows] windows of pin access"
+  set violations_1 [route_pass trunks_$round]
+  lappend violation_names {*}[violation_nets $build/reports/trunk_eco_drc_trunks_$round.rpt]
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  if {[wire_count $round_nets] != [llength $round_nets]} {
+    error "TRUNK-ECO pass 1 left [expr {[llength $round_nets] - [wire_count $round_nets]}] failing trunks unrouted"
+  }
+  set stream [open $build/reports/trunk_eco_pass1_round$round.txt w]
+  set still {}
+  set low_1 0
+  foreach net $round_nets {
+    set low [low_shapes $net]
+    foreach shape $low {
+      puts $stream "[$net getName] $shape"
+    }
+    incr low_1 [llength $low]
+    if {[llength $low] > 0} {
+      lappend still $net
+    } else {
+      hold_net $net
+      stash_guides $net
+    }
+  }
+  close $stream
+  puts "TRUNK-ECO pass 1 round $round: $low_1 shapes below $::env(MIN_TRUNK_LAYER) outside pin access\
+        on [llength $still] trunks, $violations_1 routing violations"
+  set round_nets $still
+  if {[llength $round_nets] == 0} {
+    break
   }
 }
-puts "TRUNK-ECO pass 1: [llength $failing] trunks routed, [llength $neighbours] neighbours left unrouted,\
-      [llength $held] nets held; [llength $blockages] blockages on [llength $blocked_layers] layers\
-      outside [llength $windows] windows of pin access"
-set violations_1 [route_pass trunks]
-foreach blockage $blockages {
-  odb::dbObstruction_destroy $blockage
-}
-if {[wire_count $failing] != [llength $failing]} {
-  error "TRUNK-ECO pass 1 left [expr {[llength $failing] - [wire_count $failing]}] failing trunks unrouted"
-}
-set stream [open $build/reports/trunk_eco_pass1.txt w]
-set low_1 0
-foreach net $failing {
-  foreach shape [low_shapes $net] {
-    puts $stream "[$net getName] $shape"
-    incr low_1
-  }
-}
-close $stream
-puts "TRUNK-ECO pass 1: $low_1 shapes of the failing trunks below $::env(MIN_TRUNK_LAYER) outside pin access"
-
-# --- Pass 2: neighbours around the held trunks ---------------------------------------
-
-foreach net $failing {
+foreach net $round_nets {
   hold_net $net
   stash_guides $net
 }
-foreach net $held {
-  if {![dict exists $::trunk_set $net]} {
-    release_net $net
-    restore_guides $net
+
+# --- Pass 2: neighbours around the held trunks ---------------------------------------
+#
+# The signal nets in the last round's routing violations are unrouted too
+# and join the neighbours. The neighbours get new guides from a global route
+# of their own, since the router checks their old guides against the pin
+# access that it computes anew and stops on them (DRT-0218, 1,002 nets in
+# the second trial); every other net stays held.
+
+set extra 0
+foreach name [lsort -unique $violation_names] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $trunk_set $net] || [dict exists $neighbour_set $net]
+      || ![dict exists $detached $net]} {
+    continue
   }
+  release_net $net
+  odb::dbWire_destroy [$net getWire]
+  dict set stashed $net {}
+  dict set neighbour_set $net 1
+  lappend neighbours $net
+  incr extra
 }
 foreach net $neighbours {
-  $net clearSpecial
-  restore_guides $net
+  if {[$net isSpecial]} {
+    $net clearSpecial
+  }
+  $net clearGuides
 }
+global_route -allow_congestion
+puts "TRUNK-ECO pass 2: [llength $neighbours] nets routed ($extra from routing violations of pass 1)"
 set violations_2 [route_pass neighbours]
 if {[wire_count $neighbours] != [llength $neighbours]} {
   error "TRUNK-ECO pass 2 left [expr {[llength $neighbours] - [wire_count $neighbours]}] neighbours unrouted"
 }
 
-foreach net $trunks {
+foreach net [dict keys $detached] {
   release_net $net
   restore_guides $net
 }
 if {[wire_count $trunks] != [llength $trunks]} {
   error "TRUNK-ECO [expr {[llength $trunks] - [wire_count $trunks]}] trunks have no wire after pass 2"
-}
-if {[dict size $detached] > 0} {
-  error "TRUNK-ECO [dict size $detached] nets are still held"
 }
 set low_after [count_low $trunks]
 puts "TRUNK-ECO end: $low_after trunk shapes below $::env(MIN_TRUNK_LAYER) outside pin access (start $low_before),\
