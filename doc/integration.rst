@@ -18,10 +18,11 @@ fixed at RTL freeze, and its width and height are each 0.032 um plus a
 multiple of 0.256 um. Signals route on M1 to M7, and M8 and M9 carry only the
 block's supply.
 
-Figures marked *run 19* were measured on the final database of run 19
-(``build/mre/eco_repair``, ``make signoff`` at commit ``43ed9fd`` on the
-closing RTL), which ends SIGNOFF PASS, as the project's runs table records.
-Its own rules report still finds clock-trunk wiring below M6 (section 12).
+Figures marked *run 20* were measured on the final database of run 20
+(``build/mre/eco_repair``, ``make signoff`` at commit ``25df4bd`` on the
+closing RTL), which ends SIGNOFF PASS, as the project's runs table records;
+its own checks and views were made at ``42fd763``. Its own rules report
+still finds clock-trunk wiring below M6 (section 12).
 
 2 Hand-off views
 ----------------
@@ -135,7 +136,7 @@ Clock          ``func``     ``shift``    Pin
 ``apb_clk``    100 MHz      100 MHz      M5, north edge
 =============  ===========  ===========  ==============================
 
-The insertion delay from each clock pin to the block's registers in run 19
+The insertion delay from each clock pin to the block's registers in run 20
 is listed below for the rising edge. The mean is sign-off's mean arrival at
 the registers, measured with 5% on-chip variation. The range is the
 earliest and latest arrival at the registers and macro clock pins, each
@@ -146,14 +147,14 @@ reads them in ``func``.
 Corner  ``clk``     ``clk`` range        ``apb_clk``  ``apb_clk`` range
         mean (ps)   (ps)                 mean (ps)    (ps)
 ======  ==========  ===================  ===========  ===================
-SS      261         234 to 290             192          187 to 199
-TT      195         174 to 221             143          137 to 148
-FF      158         140 to 184             116          109 to 120
+SS      262         234 to 291             192          187 to 199
+TT      196         174 to 222             143          137 to 148
+FF      159         141 to 185             116          109 to 120
 ======  ==========  ===================  ===========  ===================
 
 The top's clock tree must allow for this delay. The skew over the block's
-own registers and macros in run 19 is 55.5 ps at SS, 47.2 ps at TT and
-43.9 ps at FF for ``clk`` (12.2 ps at most for ``apb_clk``), against the
+own registers and macros in run 20 is 56.8 ps at SS, 47.9 ps at TT and
+44.3 ps at FF for ``clk`` (12.1 ps at most for ``apb_clk``), against the
 specification's 80 ps.
 
 5 Port budgets
@@ -259,7 +260,7 @@ track is left open over the whole block. The opening is 0.096 um wide and
 centred on the track (from 0.048 um below the center to 0.048 um above it on
 M6, and likewise left and right on M7). That is the track's 0.032 um wire
 with 0.032 um of spacing to the block's wires on the neighbouring tracks. No
-shape of the block reaches into an opening in run 19 (its rules report and
+shape of the block reaches into an opening in run 20 (its rules report and
 views check).
 
 9.2 Supply pins and IR drop
@@ -270,16 +271,16 @@ north to south, 1.6 um wide, and alternate so that each net repeats every
 5.12 um. Each strap is centred between two reserved M7 tracks. The chip's
 grid must connect to every strap. M8 and M9 carry no signal.
 
-Sign-off of run 19 measured the figures below at the workload's power, with
+Sign-off of run 20 measured the figures below at the workload's power, with
 the grid fed at the block's own M9 pins.
 
 ===================================  ===============
-Figure                               Run 19
+Figure                               Run 20
 ===================================  ===============
 static IR drop                       2.00% (14.0 mV)
 share of the 3% limit per rail       67%
 power at the workload                103.2 mW
-power of the SRAM macros             89.5 mW
+power of the SRAM macros             39.5 mW
 ===================================  ===============
 
 The drop and the power are estimates, because the SRAM power (5 mW for each
@@ -339,9 +340,8 @@ The limitations that the chip team should know are listed below.
 * Sign-off passes (runs 19 and 20), but the clock-trunk rule is open: the
   own rules report finds 260 shapes of clock-trunk wiring below M6 beyond
   pin access in run 20 (1,234 in run 19), short jogs through M5 and pin
-  access beyond 1 um. Release 1.0 is not made while it stands. Run 20
-  differs from run 19 only in its trunk wiring and 20 flavour swaps; the
-  figures of this document were measured on run 19.
+  access beyond 1 um. A trunk ECO tried on run 20 (run 21) was not adopted.
+  Release 1.0 is not made while the rule stands.
 * A node that meets the walk limit and parks for lack of an output slot
   resumes only when its port has credit, although the walk-limit copy takes
   none. This weakness is open.

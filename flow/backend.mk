@@ -99,17 +99,20 @@ REPAIR_REROUTE       = changed
 # within TRUNK_ECO_REACH um of those shapes unrouted, and M1 to M5 blocked
 # outside windows of pin access (each pin grown by PIN_ACCESS_REACH, by at
 # most half the gap to the net's nearest other pin less TRUNK_ECO_GAP um,
-# and by at least TRUNK_ECO_STACK um); those signal nets are then routed
-# around the held trunks; flavour swaps on the new extraction.
+# and by at least TRUNK_ECO_STACK um), in at most TRUNK_ECO_ROUNDS rounds;
+# those signal nets are then routed around the held trunks; flavour swaps on
+# the new extraction. Not adopted: on run 20 the trunks kept 63 shapes below
+# M6 and the second pass stops with DRT-0218 (run record "Trunk ECO
+# trials"), so FINAL_STAGE stays at the repair ECO.
 TRUNK_ECO_BUILD      = $(BUILD)/eco_trunks
 TRUNK_ECO_REACH      = 0.5
 TRUNK_ECO_GAP        = 0.1
 TRUNK_ECO_STACK      = 0.15
 TRUNK_ECO_ROUNDS     = 4
 
-# Sign-off and the own checks read the final views of FINAL_STAGE: the trunk
-# ECO (eco-trunks) after the leaf and repair ECOs, or the flavour-swap ECO
-# (eco) that runs 14 and 17 signed
+# Sign-off and the own checks read the final views of FINAL_STAGE: the repair
+# ECO (eco-repair) after the leaf ECO, or the flavour-swap ECO (eco) that
+# runs 14 and 17 signed
 FINAL_STAGE          = eco-repair
 FINAL_BUILD          = $(REPAIR_ECO_BUILD)
 

@@ -24,13 +24,21 @@
 #      router leaves them unrouted; every other routed net is held as fixed
 #      special wiring; M1 to M5 are blocked outside the failing trunks'
 #      windows of pin access (each pin grown by PIN_ACCESS_REACH, less where
-#      two pins of a net are close); the failing trunks are routed;
-#   4. pass 2: the blockages are removed, every trunk is held, the other
-#      nets are released, and the neighbours are routed around the trunks;
+#      two pins of a net are close); the failing trunks are routed, in
+#      rounds, each trunk held once it lies within pin access;
+#   4. pass 2: the blockages are removed; the signal nets named in pass 1's
+#      routing violations join the neighbours; the neighbours get guides
+#      from a global route of their own and are routed around the held
+#      trunks and other nets;
 #   5. every net is released: the special marks and the copies of the
 #      wiring are removed, and the wires and guides given back.
 # The routed database is written before any extraction; flow/eco_swaps.tcl
 # then extracts, picks the flavour swaps and applies them.
+#
+# Not adopted (run record "Trunk ECO trials", run 21): on run 20's database
+# pass 1 left 44 shapes on 20 trunks after its first round and 63 on 19
+# after the fourth, and pass 2 stops with DRT-0218 on 1,002 nets, so the
+# stage writes no routed database. It is not a step of make signoff.
 
 set source_build $::env(ECO_SOURCE)
 set build        $::env(BUILD)
@@ -539,8 +547,8 @@ foreach net $round_nets {
 
 # --- Pass 2: neighbours around the held trunks ---------------------------------------
 #
-# The signal nets in the last round's routing violations are unrouted too
-# and join the neighbours. The neighbours get new guides from a global route
+# The signal nets named in pass 1's routing violations are unrouted too and
+# join the neighbours. The neighbours get new guides from a global route
 # of their own, since the router checks their old guides against the pin
 # access that it computes anew and stops on them (DRT-0218, 1,002 nets in
 # the second trial); every other net stays held.

@@ -215,4 +215,11 @@ check, the Vt mix and the rules report then ran on run 20's final views with
   than 1 um; padding and reserved tracks clean.
 
 The four-state and scan-shift simulations, the views and their check and
-the self-tests were not run on run 20; they passed on run 19.
+the self-tests were not run in that step. Every own check then ran on run
+20's final views by ``make THREADS=8 FINAL_STAGE= signoff-checks`` at
+``42fd763`` (the empty ``FINAL_STAGE`` rebuilds no stage): skew, Vt mix and
+the rules report as above (the report's header now names ``42fd763``, its
+body unchanged), four-state on RTL and netlist pass, scan shift 20 of 20
+chains pass, the views and their check pass (612 M6 and 852 M7 openings;
+models within 10 ps or 5%), and every self-test rejects its broken input.
+The target failed on the rules report alone.

@@ -33,6 +33,7 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 18     ECO on run 14       c40e571      +5.4      0          +2.3      0         0      48,623     7,180       `leaf_eco`_
 19     GDS, sign-off       43ed9fd      +5.3      0          +9.7      0         0      48,634     7,181       `leaf_eco`_
 20     GDS, sign-off       25df4bd      +8.2      0          +10.2     0         0      48,634     7,181       `leaf_eco`_
+21     ECO trials on 20    42fd763      --        --         --        --        --     --         --          `trunk_eco`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -61,6 +62,9 @@ recorded. Run 19 is the repair ECO on run 18's database and ``make signoff``
 on its views (run record "Leaf ECO with trunk guides, and the repair ECO").
 Run 20 is ``make signoff`` with the repair ECO's trunk step (trunk guides
 on M6 and M7 again, doubled on the other trunk layer) on run 18's database.
+Run 21 is a series of trunk ECO trials on run 20's final database, from
+``25f8e4f`` to ``42fd763``; none wrote a routed database, so it has no
+timing figures, and it is not adopted (run record "Trunk ECO trials").
 From run 14 on, cells are standard cells without tap, fill or decap
 in the final database, and area is sign-off's cell area.
 
@@ -88,3 +92,4 @@ standard cells and 12,640 um2 of macros in a core of 215.460 x 153.630 um.
 .. _closure_run: closure_run.rst
 .. _eco_closure: eco_closure.rst
 .. _leaf_eco: leaf_eco.rst
+.. _trunk_eco: trunk_eco.rst

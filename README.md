@@ -26,13 +26,12 @@ SIGNOFF_FLAGS=--record THREADS=8` at commit `25df4bd`, ended **SIGNOFF PASS**
 record"), as run 19 at `43ed9fd` did before it. Its stamps skipped every
 stage to the leaf ECO (the inputs of run 14's clean-checkout run at
 `0507ac7`, and run 18's leaf ECO), it ran the repair ECO, and sign-off judged
-the repair ECO's views. Of the own checks, run 20 ran the skew check, the Vt
-mix and the rules report (by `make -o eco-repair`, after its own
-`signoff-checks` step had been stopped, see Status); the four-state and
-scan-shift simulations, the views and the self-tests ran on run 19, whose
-database differs only in its trunk wiring and 20 flavour swaps. The lock item was not applicable in that folder, which holds no
-locked limits beside the checkout to compare with; CI compares it. The own
-checks are listed with their results below. The block is not released,
+the repair ECO's views. Its own `signoff-checks` step was stopped (Status);
+every own check then ran on run 20's final views by `make THREADS=8
+FINAL_STAGE= signoff-checks` at `42fd763`, whose empty `FINAL_STAGE` keeps
+make from rebuilding any stage. All pass but the rules report. The lock item
+was not applicable in that folder, which holds no locked limits beside the
+checkout to compare with; CI compares it. The block is not released,
 because the own rules report still finds clock-trunk wiring below M6
 (Status). Function figures come from the sign-off groups design, bench,
 coverage and mutants of run 20. The runs are listed in the runs table (MRE
@@ -54,12 +53,12 @@ runs, section 1).
 | Placed cells | about 48,000 | 48,634 standard cells routed (7,181 um2 by sign-off), 37,593 at placement | run 20 sign-off, run 14 |
 | Outline (frozen) | at most 34,089 um2, 217.9 x 156.45 um | die 217.888 x 156.448 um (34,088 um2), core 33,251 um2 | run 20 sign-off |
 | SLVT share of standard cells | at most 25% | 4.5% (of 48,634) | run 20, `make check-vt` |
-| Scan chains | 20, at most 600 flops | 20 of 387 or 388 flops on clk, one of 313 on apb_clk; all 20 shift through the final netlist (scan shift simulation, 20 passed); four-state simulation passes on RTL and netlist | run 19, own checks |
+| Scan chains | 20, at most 600 flops | 20 of 387 or 388 flops on clk, one of 313 on apb_clk; all 20 shift through the final netlist (scan shift simulation, 20 passed); four-state simulation passes on RTL and netlist | run 20, own checks |
 | Line and branch coverage | at least 90% | 100% and 99.4% | run 20 sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | run 20 sign-off |
 | Static IR drop per rail | at most 3% | 2.0% (14.0 mV), fed at the M9 pins; an estimate, since the SRAM power is estimated | run 20 sign-off |
 | DRC and LVS | no class of error beyond a stock block's | passes; the router left no violation | run 20 sign-off |
-| Manufacturability rules report | no exception | 260 clock-trunk shapes below M6 beyond pin access on 372 trunk nets (run 19: 1,234); padding and reserved tracks clean (`runs/rules_report_run20.txt`, written by `make rules-report`) | run 20, `make rules-report` |
+| Manufacturability rules report | no exception | 260 clock-trunk shapes below M6 beyond pin access on 372 trunk nets (run 19: 1,234); padding and reserved tracks clean (`runs/rules_report_run20.txt`, written by `make rules-report`); five attempts, the last not adopted (run 21) | run 20, `make rules-report` |
 | Global route | no overflow | 0 | run 14 |
 | Power at the workload | (reported) | 103.2 mW at TT (an estimate: the SRAM power is estimated) | run 20 sign-off |
 
@@ -101,19 +100,32 @@ record "Leaf ECO with trunk guides, and the repair ECO"):
   without the trunk step).
 
 Open, each with its figure, cause and attempts in `signoff/pending`, the one
-list of open items: the rules report (260 clock-trunk shapes below M6 in run 20, from 2,517 in run 14: the detailed router's short jogs through M5 and pin access beyond the 1 um window), and two mutant survivors
-that no bench check from the specification can tell apart. Release 1.0 is
-not made while the rules report has exceptions; the hand-off views are
-built from run 19's database by its own checks and not rebuilt on run 20, and their check passes (abstract with 612 M6 and 852 M7 openings; the three timing models within 10 ps or 5% of the layout's timing; the self-test rejects each of its four faults).
+list of open items: the rules report (260 clock-trunk shapes below M6 in run
+20, from 2,517 in run 14: the detailed router's short jogs through M5 and pin
+access beyond the 1 um window), and two mutant survivors that no bench check
+from the specification can tell apart. Release 1.0 is not made while the
+rules report has exceptions. The hand-off views are built from run 20's
+database by its own checks, and their check passes (abstract with 612 M6 and 852 M7 openings; the three timing models within 10 ps or 5% of the layout's timing; the self-test rejects each of its four faults).
+
+The fifth attempt at the trunk rule, a trunk ECO (`make eco-trunks`,
+`flow/eco_trunks.tcl`), was tried on run 20's database as run 21 (run record
+"Trunk ECO trials") and is not adopted. It routes the failing trunks again
+with every other net held and M1 to M5 blocked outside their pins' windows
+of pin access: 44 shapes were left on 20 trunks after one round, 63 on 19
+after four, and its second pass, which routes the signal nets taken out for
+the trunks, stops with DRT-0218 (the router's guide check) on 1,002 nets.
+The stage stays in the flow as the record of that attempt, outside the
+sign-off path, and stops there as it did.
 
 Run 20's own `signoff-checks` step did not run to its end. A `make
 rules-report THREADS=4` started by hand in the same build folder while it
 ran changed the thread count that the stamps of the stages from the
 floorplan on include, so both makes began to rebuild the flow from the
-floorplan; both were stopped during the clock tree stage. The skew check,
-the Vt mix and the rules report were then run on run 20's final views with
-the ECO stages held (`make -o eco-repair`). The build folder's placement and
-earlier databases were rewritten by that restart; the final views were not.
+floorplan; both were stopped during the clock tree stage. The build
+folder's placement and earlier databases were rewritten by that restart
+(with the same scan chains, which the scan-shift check confirms); the final
+views were not. All own checks then ran on run 20's final views with
+`FINAL_STAGE` empty, as above.
 
 A stream in which every descriptor misses runs at about 0.6 descriptors per
 cycle, and a walk-limit copy can wait for credit (specification,
@@ -151,8 +163,10 @@ Only SIGNOFF PASS from `signoff run signoff/mre.toml` signs the block off.
 | `make eco` | the flavour-swap ECO of runs 14 and 17 on the routed database with its extracted parasitics, then fill, parasitics and GDS again under `build/mre/eco`; outside the sign-off path |
 | `make eco-leaves` | the leaf ECO on the routed database (clock leaves, skew trim, hold, slew, trunk guides on M6 and M7, a full detailed route, then extraction and flavour swaps in sessions of their own) under `build/mre/eco_leaves` |
 | `make eco-repair` | the repair ECO on the leaf ECO's extraction (slew buffers, clock-gate copies, hold; the changed nets routed again) and its final views under `build/mre/eco_repair` |
+| `make eco-trunks` | the trunk ECO of run 21 on the repair ECO's final database, under `build/mre/eco_trunks`; not adopted and outside the sign-off path: it stops in its second pass (DRT-0218) |
 | `make views` | the hand-off views from the final database (`build/mre/eco_repair`): GDS, netlists with and without supplies, SDC per mode, SPEF, LEF abstract with the reserved tracks open, Liberty at SS, TT and FF |
 | `make signoff-checks` | the own checks on the final layout (skew and clock slew, Vt mix, rules report, four-state and scan-shift simulations, the views check) and their self-tests |
+| `make signoff FINAL_STAGE=` | sign-off and the own checks on the final views as they stand, with no stage rebuilt |
 | `make signoff` | every stage to GDS and both ECO stages, then `signoff run signoff/mre.toml -D final=build/mre/eco_repair` and the own checks; fails if either fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `make signoff` from a clean checkout (run 9, commit `1097322`) took 11,684 s
