@@ -94,21 +94,21 @@ REPAIR_HOLD_MARGIN   = 5
 REPAIR_REROUTE       = changed
 
 # Trunk ECO (flow/eco_trunks.tcl, flow/eco_swaps.tcl) on the repair ECO's
-# final database: each clock trunk with a shape below M6 beyond pin access
-# is routed again with every other net held, the signal nets with a shape
-# within TRUNK_ECO_REACH um of those shapes unrouted, and M1 to M5 blocked
-# outside windows of pin access (each pin grown by PIN_ACCESS_REACH, by at
-# most half the gap to the net's nearest other pin less TRUNK_ECO_GAP um,
-# and by at least TRUNK_ECO_STACK um), in at most TRUNK_ECO_ROUNDS rounds;
-# those signal nets are then routed around the held trunks; flavour swaps on
-# the new extraction. Not adopted: on run 20 the trunks kept 63 shapes below
-# M6 and the second pass stops with DRT-0218 (run record "Trunk ECO
-# trials"), so FINAL_STAGE stays at the repair ECO.
+# final database, in rounds of one OpenROAD session each: a group of the
+# clock trunks with a shape below M6 beyond pin access, whose windows of pin
+# access (each pin grown by PIN_ACCESS_REACH, by at most half the gap to the
+# net's nearest other pin less TRUNK_ECO_GAP um, and by at least
+# TRUNK_ECO_STACK um) meet no other window of the group, is routed again
+# with every other net held, the signal nets with a shape within
+# TRUNK_ECO_REACH um of its shapes unrouted, and M1 to M5 blocked outside
+# its windows; at most TRUNK_ECO_ROUNDS rounds, ending when no trunk shape
+# is left below M6; then a fill step routes the unrouted signal nets, and
+# flavour swaps follow on the new extraction.
 TRUNK_ECO_BUILD      = $(BUILD)/eco_trunks
 TRUNK_ECO_REACH      = 0.5
 TRUNK_ECO_GAP        = 0.1
 TRUNK_ECO_STACK      = 0.15
-TRUNK_ECO_ROUNDS     = 4
+TRUNK_ECO_ROUNDS     = 8
 
 # Sign-off and the own checks read the final views of FINAL_STAGE: the repair
 # ECO (eco-repair) after the leaf ECO, or the flavour-swap ECO (eco) that
@@ -222,7 +222,17 @@ eco-trunks: eco-repair
 	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN TRUNK_ECO_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK TRUNK_ECO_ROUNDS PIN_ACCESS_REACH \
 	    CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
 	  --outputs $(TRUNK_ECO_BUILD)/5_route.odb -- \
-	  sh -c 'env ECO_SOURCE=$(REPAIR_ECO_BUILD) BUILD=$(TRUNK_ECO_BUILD) $(OPENROAD) -log $(TRUNK_ECO_BUILD)/logs/5_route.log flow/eco_trunks.tcl \
+	  sh -c 'input=$(REPAIR_ECO_BUILD)/6_final.odb; round=1; \
+	    while [ $$round -le $(TRUNK_ECO_ROUNDS) ]; do \
+	      output=$(TRUNK_ECO_BUILD)/5_round$$round.odb; \
+	      env TRUNK_ECO_STEP=round TRUNK_ECO_ROUND=$$round TRUNK_ECO_INPUT=$$input TRUNK_ECO_OUTPUT=$$output \
+	        BUILD=$(TRUNK_ECO_BUILD) $(OPENROAD) -log $(TRUNK_ECO_BUILD)/logs/5_round$$round.log flow/eco_trunks.tcl || exit 1; \
+	      input=$$output; \
+	      [ "$$(cat $$output.left)" = 0 ] && break; \
+	      round=$$((round + 1)); \
+	    done; \
+	    env TRUNK_ECO_STEP=fill TRUNK_ECO_INPUT=$$input BUILD=$(TRUNK_ECO_BUILD) \
+	      $(OPENROAD) -log $(TRUNK_ECO_BUILD)/logs/5_fill.log flow/eco_trunks.tcl \
 	    && env SWAP_STEP=pick BUILD=$(TRUNK_ECO_BUILD) $(OPENROAD) -log $(TRUNK_ECO_BUILD)/logs/5_swaps.log flow/eco_swaps.tcl \
 	    && env SWAP_STEP=apply BUILD=$(TRUNK_ECO_BUILD) $(OPENROAD) -log $(TRUNK_ECO_BUILD)/logs/5_apply.log flow/eco_swaps.tcl'
 	BUILD=$(TRUNK_ECO_BUILD) $(STAMP) finish --inputs $(TRUNK_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \

@@ -11,39 +11,46 @@
 #     and 71.50 um, each through M5);
 #   - pin access runs along M2, M3 or M4 for more than PIN_ACCESS_REACH um.
 # Routing the failing trunks alone, with their neighbours unrouted and the
-# other trunks held, brought back 232 of the 260 shapes (first trial of run
-# 21): the router takes those paths on its own, not for want of room.
-# This stage routes those trunks again with the lower layers closed to them:
-#   1. the trunk nets with a shape below MIN_TRUNK_LAYER outside pin access
-#      are found as the rules report finds them; every signal net with a
-#      shape within TRUNK_ECO_REACH um of such a shape is a neighbour;
-#   2. the trunks get guides on M6 and M7 alone, doubled on the other trunk
-#      layer (flow/trunk_guides.tcl); the failing trunks and their
-#      neighbours lose their wires;
-#   3. pass 1: the neighbours are marked special, so that the detailed
-#      router leaves them unrouted; every other routed net is held as fixed
-#      special wiring; M1 to M5 are blocked outside the failing trunks'
-#      windows of pin access (each pin grown by PIN_ACCESS_REACH, less where
-#      two pins of a net are close); the failing trunks are routed, in
-#      rounds, each trunk held once it lies within pin access;
-#   4. pass 2: the blockages are removed; the signal nets named in pass 1's
-#      routing violations join the neighbours; the neighbours get guides
-#      from a global route of their own and are routed around the held
-#      trunks and other nets;
-#   5. every net is released: the special marks and the copies of the
-#      wiring are removed, and the wires and guides given back.
-# The routed database is written before any extraction; flow/eco_swaps.tcl
-# then extracts, picks the flavour swaps and applies them.
+# other trunks held, brought back 232 of the 260 shapes (run 21, first
+# trial): the router takes those paths on its own, not for want of room.
+# The stage therefore routes those trunks again with the lower layers
+# closed to them outside pin access, one group of trunks at a time, each
+# step in an OpenROAD session of its own (TRUNK_ECO_STEP):
 #
-# Not adopted (run record "Trunk ECO trials", run 21): on run 20's database
-# pass 1 left 44 shapes on 20 trunks after its first round and 63 on 19
-# after the fourth, and pass 2 stops with DRT-0218 on 1,002 nets, so the
-# stage writes no routed database. It is not a step of make signoff.
+#   round  (TRUNK_ECO_ROUND = 1, 2, ...; reads TRUNK_ECO_INPUT, writes
+#          TRUNK_ECO_OUTPUT)
+#     1. the trunk nets with a shape below MIN_TRUNK_LAYER outside pin
+#        access are found as the rules report finds them;
+#     2. a group of them is chosen whose windows of pin access overlap no
+#        other window of the group (run 21: with every failing trunk routed
+#        at once, a trunk ran below M6 inside the open window of another,
+#        such as delaynet_26_clk along the windows of delaynet_25_clk);
+#     3. every signal net with a shape within TRUNK_ECO_REACH um of the
+#        group's shapes loses its wire and is left for the fill step; every
+#        other routed net is held as fixed special wiring;
+#     4. the group gets guides on M6 and M7 alone, doubled on the other
+#        trunk layer (flow/trunk_guides.tcl), and is routed with M1 to M5
+#        blocked outside its windows;
+#     5. the signal nets named in the route's violations lose their wires
+#        too; every net is released and the database written.
+#     The file TRUNK_ECO_OUTPUT.left then holds the number of trunk shapes
+#     below MIN_TRUNK_LAYER outside pin access that remain on the block.
+#   fill   (reads TRUNK_ECO_INPUT)
+#     the signal nets without a wire get guides from a global route of
+#     their own, every other net left out, and are routed around the
+#     routed block; the routed database is written before any extraction,
+#     and flow/eco_swaps.tcl then extracts, picks flavour swaps and
+#     applies them.
+#
+# Each step runs in a session of its own because in run 21 every detailed
+# route after the first in one session, on guides created or given back
+# after the first, stopped with DRT-0218 ("guide is not connected to
+# design") on about 1,000 nets, while the first route of each session ran.
 
-set source_build $::env(ECO_SOURCE)
-set build        $::env(BUILD)
+set build $::env(BUILD)
+set step  $::env(TRUNK_ECO_STEP)
 
-read_db $source_build/6_final.odb
+read_db $::env(TRUNK_ECO_INPUT)
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDefUnits]
@@ -224,101 +231,13 @@ proc restore_guides {net} {
   dict unset ::stashed $net
 }
 
-# --- Failing trunks and their neighbours ----------------------------------------
-
-set trunks [trunk_nets $block $::env(CLOCK_PORTS)]
-set trunk_set [dict create]
-foreach net $trunks {
-  dict set trunk_set $net 1
-}
-
-set failing {}
-set sites {}
-set low_before 0
-foreach net $trunks {
-  set low [low_shapes $net]
-  if {[llength $low] > 0} {
-    lappend failing $net
-    incr low_before [llength $low]
-    lappend sites {*}$low
-  }
-}
-puts "TRUNK-ECO start: [llength $trunks] trunk nets, $low_before shapes below $::env(MIN_TRUNK_LAYER)\
-      outside pin access on [llength $failing] nets"
-if {[llength $failing] == 0} {
-  puts "TRUNK-ECO nothing to route again"
-}
-
-# Sites grown by TRUNK_ECO_REACH, binned on a coarse grid for the search
-set grow [expr {round($::env(TRUNK_ECO_REACH) * $dbu)}]
-set bin  [expr {5 * $dbu}]
-set bins [dict create]
-foreach site $sites {
-  lassign $site layer x1 y1 x2 y2
-  set box [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
-  for {set bx [expr {[lindex $box 0] / $bin}]} {$bx <= [lindex $box 2] / $bin} {incr bx} {
-    for {set by [expr {[lindex $box 1] / $bin}]} {$by <= [lindex $box 3] / $bin} {incr by} {
-      dict lappend bins "$bx $by" $box
-    }
-  }
-}
-
-proc near_site {x1 y1 x2 y2} {
-  for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
-    for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
-      if {![dict exists $::bins "$bx $by"]} {
-        continue
-      }
-      foreach box [dict get $::bins "$bx $by"] {
-        lassign $box sx1 sy1 sx2 sy2
-        if {$x1 <= $sx2 && $x2 >= $sx1 && $y1 <= $sy2 && $y2 >= $sy1} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-set neighbours {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $trunk_set $net] || [$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  foreach shape [wire_shapes $net] {
-    lassign $shape layer x1 y1 x2 y2
-    if {[near_site $x1 $y1 $x2 $y2]} {
-      lappend neighbours $net
-      break
-    }
-  }
-}
-puts "TRUNK-ECO neighbours: [llength $neighbours] signal nets within $::env(TRUNK_ECO_REACH) um of those shapes"
-
-# --- Guides -------------------------------------------------------------------------
-
-route_trunk_guides
-set twin_of [dict create \
-  $::env(MIN_TRUNK_LAYER) [$tech findLayer $::env(MAX_TRUNK_LAYER)] \
-  $::env(MAX_TRUNK_LAYER) [$tech findLayer $::env(MIN_TRUNK_LAYER)]]
-set twins 0
-foreach net $failing {
-  foreach guide [$net getGuides] {
-    set layer [[$guide getLayer] getName]
-    if {[dict exists $twin_of $layer]} {
-      set twin [dict get $twin_of $layer]
-      odb::dbGuide_create $net $twin $twin [$guide getBox] 0
-      incr twins
-    }
-  }
-}
-puts "TRUNK-ECO guides: $twins guides added on the other trunk layer of the failing trunks"
 
 # The flavour swaps of the repair ECO left their cells without pin access
 # while the rest keep the router's earlier access points, and the detailed
 # router then stops while it writes its access points back (a segmentation
 # fault in dbITerm::setAccessPoint, seen on this database). Pin access is
-# cleared for every cell, so that the router computes it anew.
+# cleared for every cell before each round's route, so that the router
+# computes it anew and writes it for every cell; the fill step then keeps it.
 proc reset_pin_access {} {
   set top -1
   foreach inst [[ord::get_db_block] getInsts] {
@@ -334,9 +253,11 @@ proc reset_pin_access {} {
   }
 }
 
-proc route_pass {label} {
+proc route_pass {label reset} {
   set report $::build/reports/trunk_eco_drc_$label.rpt
-  reset_pin_access
+  if {$reset} {
+    reset_pin_access
+  }
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route \
     -output_drc      $report \
@@ -437,46 +358,6 @@ proc outside_windows {windows} {
   return $boxes
 }
 
-# --- Pass 1: failing trunks, with every other net held -----------------------------
-#
-# Every other routed net is held, and the routing layers below
-# MIN_TRUNK_LAYER are blocked outside the windows of pin access of the
-# failing trunks, so that their wiring below M6 can only lie within pin
-# access. The blockages cannot tell one net from another, so a trunk can
-# still run below M6 inside the window of another failing trunk (run 21,
-# third trial: 44 shapes on 20 nets after one round). Pass 1 therefore works
-# in rounds: a trunk that comes out within pin access is held, and the
-# rest are routed again with only their own windows open, for at most
-# TRUNK_ECO_ROUNDS rounds.
-
-set neighbour_set [dict create]
-foreach net $neighbours {
-  dict set neighbour_set $net 1
-  odb::dbWire_destroy [$net getWire]
-  stash_guides $net
-  $net setSpecial
-}
-set failing_set [dict create]
-foreach net $failing {
-  dict set failing_set $net 1
-}
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $failing_set $net]} {
-    continue
-  }
-  hold_net $net
-  stash_guides $net
-  lappend held $net
-}
-
-set blocked_layers {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $lowest} {
-    lappend blocked_layers $layer
-  }
-}
-
 # Nets named in a report of routing violations
 proc violation_nets {report} {
   set names {}
@@ -490,105 +371,288 @@ proc violation_nets {report} {
   return [lsort -unique $names]
 }
 
-set round_nets $failing
-set violation_names {}
-for {set round 1} {$round <= $::env(TRUNK_ECO_ROUNDS)} {incr round} {
-  foreach net $round_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+
+# --- Trunks and nets ----------------------------------------------------------------
+
+set trunks [trunk_nets $block $::env(CLOCK_PORTS)]
+set trunk_set [dict create]
+foreach net $trunks {
+  dict set trunk_set $net 1
+}
+
+# A net that the detailed router routes: a signal or clock net, not special,
+# with two pins or more
+proc routable {net} {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
+}
+
+# Trunk shapes below MIN_TRUNK_LAYER outside pin access, one line each
+proc write_low {nets file} {
+  set stream [open $file w]
+  set count 0
+  foreach net $nets {
+    foreach shape [low_shapes $net] {
+      puts $stream "[$net getName] $shape"
+      incr count
     }
   }
-  set windows [pin_windows $round_nets]
+  close $stream
+  return $count
+}
+
+proc boxes_meet {a b margin} {
+  lassign $a x1 y1 x2 y2
+  lassign $b u1 v1 u2 v2
+  return [expr {$x1 < $u2 + $margin && $u1 < $x2 + $margin && $y1 < $v2 + $margin && $v1 < $y2 + $margin}]
+}
+
+# --- Step: round ----------------------------------------------------------------------
+
+if {$step eq "round"} {
+  set round  $::env(TRUNK_ECO_ROUND)
+  set output $::env(TRUNK_ECO_OUTPUT)
+
+  # 1. Failing trunks, most shapes first (names break ties)
+  set failing {}
+  set low_before 0
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks] {
+    set low [low_shapes $net]
+    if {[llength $low] > 0} {
+      lappend failing [list $net [llength $low] $low]
+      incr low_before [llength $low]
+    }
+  }
+  set failing [lsort -stable -decreasing -integer -index 1 $failing]
+  puts "TRUNK-ECO round $round start: [llength $trunks] trunk nets, $low_before shapes below\
+        $::env(MIN_TRUNK_LAYER) outside pin access on [llength $failing] nets"
+  if {[llength $failing] == 0} {
+    set stream [open $output.left w]
+    puts $stream 0
+    close $stream
+    write_db $output
+    exit
+  }
+
+  # 2. The group: windows of pin access that meet no other window of the
+  #    group, within TRUNK_ECO_GAP um
+  set gap [expr {round($::env(TRUNK_ECO_GAP) * $dbu)}]
+  set group {}
+  set group_windows {}
+  set sites {}
+  foreach item $failing {
+    lassign $item net count low
+    set windows [pin_windows [list $net]]
+    set clash 0
+    foreach window $windows {
+      foreach other $group_windows {
+        if {[boxes_meet $window $other $gap]} {
+          set clash 1
+          break
+        }
+      }
+      if {$clash} {
+        break
+      }
+    }
+    if {!$clash} {
+      lappend group $net
+      lappend group_windows {*}$windows
+      lappend sites {*}$low
+    }
+  }
+  set group_set [dict create]
+  set names {}
+  foreach net $group {
+    dict set group_set $net 1
+    lappend names [$net getName]
+  }
+  puts "TRUNK-ECO round $round group: [llength $group] of [llength $failing] failing trunks: [join $names {, }]"
+
+  # 3. Neighbours: routed signal nets within TRUNK_ECO_REACH um of the
+  #    group's shapes, sites binned on a coarse grid for the search
+  set grow [expr {round($::env(TRUNK_ECO_REACH) * $dbu)}]
+  set bin  [expr {5 * $dbu}]
+  set bins [dict create]
+  foreach site $sites {
+    lassign $site layer x1 y1 x2 y2
+    set box [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+    for {set bx [expr {[lindex $box 0] / $bin}]} {$bx <= [lindex $box 2] / $bin} {incr bx} {
+      for {set by [expr {[lindex $box 1] / $bin}]} {$by <= [lindex $box 3] / $bin} {incr by} {
+        dict lappend bins "$bx $by" $box
+      }
+    }
+  }
+  proc near_site {x1 y1 x2 y2} {
+    for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
+      for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
+        if {![dict exists $::bins "$bx $by"]} {
+          continue
+        }
+        foreach box [dict get $::bins "$bx $by"] {
+          if {[boxes_meet [list $x1 $y1 $x2 $y2] $box 0]} {
+            return 1
+          }
+        }
+      }
+    }
+    return 0
+  }
+  set neighbours {}
+  foreach net [$block getNets] {
+    if {![routable $net] || [dict exists $trunk_set $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes $net] {
+      if {[near_site {*}[lrange $shape 1 4]]} {
+        lappend neighbours $net
+        break
+      }
+    }
+  }
+
+  # 4. Guides of the trunks on M6 and M7 alone; the group's doubled on the
+  #    other trunk layer
+  route_trunk_guides
+  set twin_of [dict create \
+    $::env(MIN_TRUNK_LAYER) [$tech findLayer $::env(MAX_TRUNK_LAYER)] \
+    $::env(MAX_TRUNK_LAYER) [$tech findLayer $::env(MIN_TRUNK_LAYER)]]
+  set twins 0
+  foreach net $group {
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      if {[dict exists $twin_of $layer]} {
+        odb::dbGuide_create $net [dict get $twin_of $layer] [dict get $twin_of $layer] [$guide getBox] 0
+        incr twins
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+
+  # The neighbours lose their wires; they and the nets left unrouted by
+  # earlier rounds wait for the fill step, marked special so that the
+  # router leaves them; every other routed net is held.
+  set waiting {}
+  foreach net $neighbours {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach net [$block getNets] {
+    if {[routable $net] && [$net getWire] eq "NULL" && ![dict exists $group_set $net]} {
+      stash_guides $net
+      $net setSpecial
+      lappend waiting $net
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $group_set $net]} {
+      continue
+    }
+    hold_net $net
+    stash_guides $net
+    lappend held $net
+  }
+
+  set lowest [[$tech findLayer $::env(MIN_TRUNK_LAYER)] getRoutingLevel]
+  set blocked_layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $lowest} {
+      lappend blocked_layers $layer
+    }
+  }
   set blockages {}
-  foreach box [outside_windows $windows] {
+  foreach box [outside_windows $group_windows] {
     foreach layer $blocked_layers {
       lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
     }
   }
-  puts "TRUNK-ECO pass 1 round $round: [llength $round_nets] trunks routed, [llength $neighbours] neighbours\
-        left unrouted, [llength $held] nets held; [llength $blockages] blockages on [llength $blocked_layers]\
-        layers outside [llength $windows] windows of pin access"
-  set violations_1 [route_pass trunks_$round]
-  lappend violation_names {*}[violation_nets $build/reports/trunk_eco_drc_trunks_$round.rpt]
+  puts "TRUNK-ECO round $round: [llength $group] trunks routed ($twins twin guides),\
+        [llength $neighbours] neighbours unrouted, [llength $waiting] nets waiting, [llength $held] nets held;\
+        [llength $blockages] blockages on [llength $blocked_layers] layers outside\
+        [llength $group_windows] windows of pin access"
+  set violations [route_pass round$round 1]
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }
-  if {[wire_count $round_nets] != [llength $round_nets]} {
-    error "TRUNK-ECO pass 1 left [expr {[llength $round_nets] - [wire_count $round_nets]}] failing trunks unrouted"
+  if {[wire_count $group] != [llength $group]} {
+    error "TRUNK-ECO round $round left [expr {[llength $group] - [wire_count $group]}] trunks of its group unrouted"
   }
-  set stream [open $build/reports/trunk_eco_pass1_round$round.txt w]
-  set still {}
-  set low_1 0
-  foreach net $round_nets {
-    set low [low_shapes $net]
-    foreach shape $low {
-      puts $stream "[$net getName] $shape"
-    }
-    incr low_1 [llength $low]
-    if {[llength $low] > 0} {
-      lappend still $net
-    } else {
-      hold_net $net
-      stash_guides $net
-    }
-  }
-  close $stream
-  puts "TRUNK-ECO pass 1 round $round: $low_1 shapes below $::env(MIN_TRUNK_LAYER) outside pin access\
-        on [llength $still] trunks, $violations_1 routing violations"
-  set round_nets $still
-  if {[llength $round_nets] == 0} {
-    break
-  }
-}
-foreach net $round_nets {
-  hold_net $net
-  stash_guides $net
-}
+  set low_group [write_low $group $build/reports/trunk_eco_round$round.txt]
 
-# --- Pass 2: neighbours around the held trunks ---------------------------------------
-#
-# The signal nets named in pass 1's routing violations are unrouted too and
-# join the neighbours. The neighbours get new guides from a global route
-# of their own, since the router checks their old guides against the pin
-# access that it computes anew and stops on them (DRT-0218, 1,002 nets in
-# the second trial); every other net stays held.
-
-set extra 0
-foreach name [lsort -unique $violation_names] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [dict exists $trunk_set $net] || [dict exists $neighbour_set $net]
-      || ![dict exists $detached $net]} {
-    continue
+  # 5. Signal nets in the route's violations lose their wires for the fill
+  #    step; a trunk named there keeps its wire.
+  set unrouted 0
+  foreach name [violation_nets $build/reports/trunk_eco_drc_round$round.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $trunk_set $net] || ![dict exists $detached $net]} {
+      continue
+    }
+    release_net $net
+    restore_guides $net
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
   }
-  release_net $net
-  odb::dbWire_destroy [$net getWire]
-  dict set stashed $net {}
-  dict set neighbour_set $net 1
-  lappend neighbours $net
-  incr extra
-}
-foreach net $neighbours {
-  if {[$net isSpecial]} {
+  foreach net [dict keys $detached] {
+    release_net $net
+    restore_guides $net
+  }
+  foreach net $waiting {
     $net clearSpecial
+    restore_guides $net
   }
+  set left [count_low $trunks]
+  puts "TRUNK-ECO round $round end: group $low_group shapes below $::env(MIN_TRUNK_LAYER) outside pin access,\
+        block $left (start $low_before); $violations routing violations, $unrouted signal nets of them\
+        left for the fill step"
+  set stream [open $output.left w]
+  puts $stream $left
+  close $stream
+  write_db $output
+  exit
+}
+
+# --- Step: fill --------------------------------------------------------------------------
+
+if {$step ne "fill"} {
+  error "TRUNK-ECO unknown step $step"
+}
+set unrouted {}
+set unrouted_set [dict create]
+foreach net [$block getNets] {
+  if {[routable $net] && [$net getWire] eq "NULL"} {
+    lappend unrouted $net
+    dict set unrouted_set $net 1
+    if {[dict exists $trunk_set $net]} {
+      error "TRUNK-ECO fill: trunk [$net getName] has no wire"
+    }
+  }
+}
+set low_before [count_low $trunks]
+
+# Guides for the unrouted nets from a global route of their own
+set marked {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $unrouted_set $net]} {
+    $net setSpecial
+    lappend marked $net
+  }
+}
+foreach net $unrouted {
   $net clearGuides
 }
-global_route -allow_congestion
-puts "TRUNK-ECO pass 2: [llength $neighbours] nets routed ($extra from routing violations of pass 1)"
-set violations_2 [route_pass neighbours]
-if {[wire_count $neighbours] != [llength $neighbours]} {
-  error "TRUNK-ECO pass 2 left [expr {[llength $neighbours] - [wire_count $neighbours]}] neighbours unrouted"
+global_route -allow_congestion -congestion_report_file $build/reports/congestion_trunk_eco_fill.rpt
+foreach net $marked {
+  $net clearSpecial
 }
-
-foreach net [dict keys $detached] {
-  release_net $net
-  restore_guides $net
+puts "TRUNK-ECO fill: [llength $unrouted] signal nets routed, $low_before trunk shapes below\
+      $::env(MIN_TRUNK_LAYER) outside pin access before"
+set violations [route_pass fill 0]
+if {[wire_count $unrouted] != [llength $unrouted]} {
+  error "TRUNK-ECO fill left [expr {[llength $unrouted] - [wire_count $unrouted]}] nets unrouted"
 }
-if {[wire_count $trunks] != [llength $trunks]} {
-  error "TRUNK-ECO [expr {[llength $trunks] - [wire_count $trunks]}] trunks have no wire after pass 2"
-}
-set low_after [count_low $trunks]
-puts "TRUNK-ECO end: $low_after trunk shapes below $::env(MIN_TRUNK_LAYER) outside pin access (start $low_before),\
-      detailed route violations $violations_2"
-
+set low_after [write_low $trunks $build/reports/trunk_eco_fill.txt]
+puts "TRUNK-ECO end: $low_after trunk shapes below $::env(MIN_TRUNK_LAYER) outside pin access\
+      (before the fill step $low_before), detailed route violations $violations"
 write_db $build/5_route_unswapped.odb
