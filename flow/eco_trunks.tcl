@@ -415,7 +415,7 @@ if {$step eq "round"} {
   set round  $::env(TRUNK_ECO_ROUND)
   set output $::env(TRUNK_ECO_OUTPUT)
 
-  # 1. Failing trunks, most shapes first (names break ties)
+  # 1. Failing trunks, most shapes first (names break ties: lsort is stable)
   set failing {}
   set low_before 0
   foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks] {
@@ -425,7 +425,7 @@ if {$step eq "round"} {
       incr low_before [llength $low]
     }
   }
-  set failing [lsort -stable -decreasing -integer -index 1 $failing]
+  set failing [lsort -decreasing -integer -index 1 $failing]
   puts "TRUNK-ECO round $round start: [llength $trunks] trunk nets, $low_before shapes below\
         $::env(MIN_TRUNK_LAYER) outside pin access on [llength $failing] nets"
   if {[llength $failing] == 0} {
