@@ -108,7 +108,7 @@ TRUNK_ECO_BUILD      = $(BUILD)/eco_trunks
 TRUNK_ECO_REACH      = 0.5
 TRUNK_ECO_GAP        = 0.1
 TRUNK_ECO_STACK      = 0.15
-TRUNK_ECO_ROUNDS     = 8
+TRUNK_ECO_ROUNDS     = 12
 
 # Sign-off and the own checks read the final views of FINAL_STAGE: the repair
 # ECO (eco-repair) after the leaf ECO, or the flavour-swap ECO (eco) that

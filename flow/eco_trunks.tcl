@@ -36,9 +36,9 @@
 #     The file TRUNK_ECO_OUTPUT.left then holds the number of trunk shapes
 #     below MIN_TRUNK_LAYER outside pin access that remain on the block.
 #   fill   (reads TRUNK_ECO_INPUT)
-#     the signal nets without a wire get guides from a global route of
-#     their own, every other net left out, and are routed around the
-#     routed block; the routed database is written before any extraction,
+#     every trunk is held; the signal nets get guides from a global route
+#     of the block, and those without a wire are routed around the routed
+#     block; the routed database is written before any extraction,
 #     and flow/eco_swaps.tcl then extracts, picks flavour swaps and
 #     applies them.
 #
@@ -631,26 +631,26 @@ foreach net [$block getNets] {
 }
 set low_before [count_low $trunks]
 
-# Guides for the unrouted nets from a global route of their own
-set marked {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $unrouted_set $net]} {
-    $net setSpecial
-    lappend marked $net
-  }
-}
-foreach net $unrouted {
-  $net clearGuides
+# Every trunk is held, so that the router cannot move it below M6 while it
+# repairs the violations of the fill (run 22, first fill trial: 19,846
+# violations after its first iteration, from guides of a global route of
+# the unrouted nets alone, which saw none of the routed nets). The guides
+# come from a global route of every other net, which reads the held trunks
+# as obstructions.
+foreach net $trunks {
+  hold_net $net
+  stash_guides $net
 }
 global_route -allow_congestion -congestion_report_file $build/reports/congestion_trunk_eco_fill.rpt
-foreach net $marked {
-  $net clearSpecial
-}
 puts "TRUNK-ECO fill: [llength $unrouted] signal nets routed, $low_before trunk shapes below\
       $::env(MIN_TRUNK_LAYER) outside pin access before"
 set violations [route_pass fill 0]
 if {[wire_count $unrouted] != [llength $unrouted]} {
   error "TRUNK-ECO fill left [expr {[llength $unrouted] - [wire_count $unrouted]}] nets unrouted"
+}
+foreach net $trunks {
+  release_net $net
+  restore_guides $net
 }
 set low_after [write_low $trunks $build/reports/trunk_eco_fill.txt]
 puts "TRUNK-ECO end: $low_after trunk shapes below $::env(MIN_TRUNK_LAYER) outside pin access\
