@@ -110,11 +110,12 @@ TRUNK_ECO_GAP        = 0.1
 TRUNK_ECO_STACK      = 0.15
 TRUNK_ECO_ROUNDS     = 12
 
-# Sign-off and the own checks read the final views of FINAL_STAGE: the repair
-# ECO (eco-repair) after the leaf ECO, or the flavour-swap ECO (eco) that
-# runs 14 and 17 signed
-FINAL_STAGE          = eco-repair
-FINAL_BUILD          = $(REPAIR_ECO_BUILD)
+# Sign-off and the own checks read the final views of FINAL_STAGE: the trunk
+# ECO (eco-trunks) after the leaf and repair ECOs (run 22), the repair ECO
+# (eco-repair) that runs 19 and 20 signed, or the flavour-swap ECO (eco)
+# that runs 14 and 17 signed
+FINAL_STAGE          = eco-trunks
+FINAL_BUILD          = $(TRUNK_ECO_BUILD)
 
 SDC_SHIFT ?= constraints/mre_shift.sdc
 
