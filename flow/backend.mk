@@ -110,12 +110,18 @@ TRUNK_ECO_GAP        = 0.1
 TRUNK_ECO_STACK      = 0.15
 TRUNK_ECO_ROUNDS     = 12
 
-# Sign-off and the own checks read the final views of FINAL_STAGE: the trunk
-# ECO (eco-trunks) after the leaf and repair ECOs (run 22), the repair ECO
+# Slew ECO (flow/eco_slew.tcl, flow/eco_swaps.tcl) on the trunk ECO's final
+# database: the repair ECO's slew repair (REPAIR_* settings) on the nets that
+# the trunk ECO's fill step routed longer, with every clock trunk held while
+# the changed nets are routed again; flavour swaps on the new extraction.
+SLEW_ECO_BUILD       = $(BUILD)/eco_slew
+
+# Sign-off and the own checks read the final views of FINAL_STAGE: the slew
+# ECO (eco-slew) after the leaf, repair and trunk ECOs (run 22), the repair ECO
 # (eco-repair) that runs 19 and 20 signed, or the flavour-swap ECO (eco)
 # that runs 14 and 17 signed
-FINAL_STAGE          = eco-trunks
-FINAL_BUILD          = $(TRUNK_ECO_BUILD)
+FINAL_STAGE          = eco-slew
+FINAL_BUILD          = $(SLEW_ECO_BUILD)
 
 SDC_SHIFT ?= constraints/mre_shift.sdc
 
@@ -127,7 +133,7 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE TRUNK_ECO_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK TRUNK_ECO_ROUNDS
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
-.PHONY: cts route finish eco eco-leaves eco-repair eco-trunks check-skew check-vt rules-report checks-selftest
+.PHONY: cts route finish eco eco-leaves eco-repair eco-trunks eco-slew check-skew check-vt rules-report checks-selftest
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -241,6 +247,25 @@ eco-trunks: eco-repair
 	  --outputs $(TRUNK_ECO_BUILD)/6_final.odb $(TRUNK_ECO_BUILD)/6_final.def $(TRUNK_ECO_BUILD)/6_final.v $(TRUNK_ECO_BUILD)/6_final.spef \
 	    $(TRUNK_ECO_BUILD)/6_final.gds -- \
 	  env BUILD=$(TRUNK_ECO_BUILD) $(OPENROAD) -log $(TRUNK_ECO_BUILD)/logs/6_final.log flow/finish.tcl
+
+# The slew ECO buffers the nets over REPAIR_SLEW after the trunk ECO and
+# routes them again with the trunks held (flow/eco_slew.tcl); then
+# extraction and flavour swaps as above.
+eco-slew: eco-trunks
+	@mkdir -p $(SLEW_ECO_BUILD)/logs
+	$(STAMP) eco_slew --inputs $(TRUNK_ECO_BUILD)/6_final.odb $(TRUNK_ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_slew.tcl \
+	    flow/eco_swaps.tcl flow/trunk_guides.tcl flow/corners.tcl flow/padding.tcl \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS \
+	    CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
+	  --outputs $(SLEW_ECO_BUILD)/5_route.odb -- \
+	  sh -c 'env ECO_SOURCE=$(TRUNK_ECO_BUILD) BUILD=$(SLEW_ECO_BUILD) $(OPENROAD) -log $(SLEW_ECO_BUILD)/logs/5_route.log flow/eco_slew.tcl \
+	    && env SWAP_STEP=pick BUILD=$(SLEW_ECO_BUILD) $(OPENROAD) -log $(SLEW_ECO_BUILD)/logs/5_swaps.log flow/eco_swaps.tcl \
+	    && env SWAP_STEP=apply BUILD=$(SLEW_ECO_BUILD) $(OPENROAD) -log $(SLEW_ECO_BUILD)/logs/5_apply.log flow/eco_swaps.tcl'
+	BUILD=$(SLEW_ECO_BUILD) $(STAMP) finish --inputs $(SLEW_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
+	  --vars PLATFORM THREADS FILL_CELLS \
+	  --outputs $(SLEW_ECO_BUILD)/6_final.odb $(SLEW_ECO_BUILD)/6_final.def $(SLEW_ECO_BUILD)/6_final.v $(SLEW_ECO_BUILD)/6_final.spef \
+	    $(SLEW_ECO_BUILD)/6_final.gds -- \
+	  env BUILD=$(SLEW_ECO_BUILD) $(OPENROAD) -log $(SLEW_ECO_BUILD)/logs/6_final.log flow/finish.tcl
 
 # ---------------------------------------------------------------------------
 # Layout checks

@@ -1,0 +1,343 @@
+# ---------------------------------------------------------------------------
+# eco_slew.tcl : slew repair on the trunk ECO's routed and extracted
+#                database, with every clock trunk held
+# ---------------------------------------------------------------------------
+#
+# The trunk ECO's fill step routes again the signal nets that it took out
+# around the trunks, and a few of them come back longer (run 22: 8 pins
+# over the 320 ps slew limit at SS, up to 548 ps on a metadata register).
+# This stage repairs them as the repair ECO does (flow/eco_repair.tcl),
+# from the extraction alone: on each net with a load pin over REPAIR_SLEW
+# (ps, slow corner, scan enable freed), the loads are grouped (a load joins
+# a group when it lies within REPAIR_REACH um of one of its members), and
+# each group with a pin over the limit gets a REPAIR_BUFFER at its centre,
+# or beside the driver for at most REPAIR_DRIVER_SIDE_LOADS loads. The new
+# cells are legalized with every other cell locked, and the nets whose pins
+# changed are routed again with every clock trunk held as fixed special
+# wiring, so that no trunk leaves M6 and M7 again. The routed database is
+# written before any extraction; flow/eco_swaps.tcl then extracts, picks the
+# flavour swaps and applies them. No clock leaf or hold repair is done here.
+
+set source_build $::env(ECO_SOURCE)
+set build        $::env(BUILD)
+
+source flow/corners.tcl
+read_db $source_build/6_final.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $source_build/6_final.spef
+}
+source $::env(PLATFORM)/setRC.tcl
+set_wire_rc -clock -layer M6
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+proc report_state {label} {
+  puts "SLEW-ECO $label: worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+        worst hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+}
+report_state "start"
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_TRUNK_LAYER)-$::env(MAX_TRUNK_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+# --- Slew ------------------------------------------------------------------
+set slow_scene [sta::find_scene slow]
+proc pin_slew {pin} {
+  set vertex [lindex [$pin vertices] end]
+  set slew 0.0
+  foreach transition {rise fall} {
+    set slew [expr {max($slew, [$vertex slew_scenes_string $transition $::slow_scene max 0 4])}]
+  }
+  return $slew
+}
+
+proc term_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Single-link groups of terms by their cells' centres (DBU)
+proc term_groups {terms reach} {
+  set groups {}
+  foreach term $terms {
+    lassign [term_centre $term] x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign [term_centre $member] mx my
+        if {abs($mx - $x) + abs($my - $y) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        set joined [concat $joined $group]
+      } else {
+        lappend rest $group
+      }
+    }
+    lappend rest [concat $joined [list $term]]
+    set groups $rest
+  }
+  return $groups
+}
+
+unset_case_analysis [get_ports scan_en]
+set buffer_master [[ord::get_db] findMaster $::env(REPAIR_BUFFER)]
+set reach [expr {round($::env(REPAIR_REACH) * [$block getDbUnitsPerMicron])}]
+set targets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set over {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin ne "NULL" && $pin ne "" && [pin_slew $pin] > $::env(REPAIR_SLEW)} {
+      dict set over $iterm [pin_slew $pin]
+    }
+  }
+  if {[dict size $over] > 0} {
+    lappend targets [list $net $driver $loads $over]
+  }
+}
+set added 0
+foreach target $targets {
+  lassign $target net driver loads over
+  if {$driver eq ""} {
+    puts "SLEW-ECO slew: [$net getName] has no cell driver, left as it is"
+    continue
+  }
+  foreach group [term_groups $loads $reach] {
+    set worst 0.0
+    foreach term $group {
+      if {[dict exists $over $term]} {
+        set worst [expr {max($worst, [dict get $over $term])}]
+      }
+    }
+    if {$worst == 0.0} {
+      continue
+    }
+    incr added
+    set buffer [odb::dbInst_create $block $buffer_master eco_trunkbuf_$added]
+    set buffer_net [odb::dbNet_create $block eco_trunknet_$added]
+    if {[llength $group] <= $::env(REPAIR_DRIVER_SIDE_LOADS)} {
+      # The wire sets the slew, not the loads: the buffer goes beside the
+      # driver and drives the wire.
+      lassign [term_centre $driver] cx cy
+      set side driver
+    } else {
+      set sx 0
+      set sy 0
+      foreach term $group {
+        lassign [term_centre $term] x y
+        incr sx $x
+        incr sy $y
+      }
+      set cx [expr {$sx / [llength $group]}]
+      set cy [expr {$sy / [llength $group]}]
+      set side loads
+    }
+    set x [expr {$cx - [$buffer_master getWidth] / 2}]
+    set y [expr {$cy - [$buffer_master getHeight] / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach mterm [$buffer_master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        [$buffer findITerm [$mterm getName]] connect $net
+      } elseif {[$mterm getIoType] eq "OUTPUT"} {
+        [$buffer findITerm [$mterm getName]] connect $buffer_net
+      }
+    }
+    foreach term $group {
+      $term disconnect
+      $term connect $buffer_net
+    }
+    puts "SLEW-ECO slew: [$net getName] [format %.1f $worst] ps, [llength $group] of [llength $loads]\
+          loads behind eco_trunkbuf_$added, placed at the $side"
+  }
+}
+puts "SLEW-ECO slew: [llength $targets] nets over $::env(REPAIR_SLEW) ps, $added buffers"
+set_case_analysis 0 [get_ports scan_en]
+report_state "buffers placed"
+
+# --- Legalization of the new cells ---------------------------------------------
+source flow/padding.tcl
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# --- Wires removed ---------------------------------------------------------------
+set changed_nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set changed_nets $net 1
+    }
+  }
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[dict exists $changed_nets $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "SLEW-ECO placement: $changed cells new, moved or resized; wires of $destroyed nets removed"
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/reports/congestion_slew_eco.rpt
+
+
+# --- Clock trunks held ----------------------------------------------------------
+#
+# Every trunk net is held as a fixed special copy of its wire, with the wire
+# detached and its guides kept aside while the router runs, as in the trunk
+# ECO (flow/eco_trunks.tcl: the router removes the wires of special nets and
+# stops on their guides with DRT-0218).
+source flow/trunk_guides.tcl
+set detached [dict create]
+set stashed  [dict create]
+proc hold_net {net} {
+  set swire [odb::dbSWire_create $net FIXED]
+  set placed [dict create]
+  set wire [$net getWire]
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set center [$shape getViaXY]
+        if {[llength $center] == 2} {
+          lassign $center x y
+        }
+        if {![dict exists $placed "$via $x $y"]} {
+          dict set placed "$via $x $y" 1
+          odb::dbSBox_create $swire $via $x $y NONE
+        }
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  dict set ::detached $net $wire
+  set kept {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend kept [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set ::stashed $net $kept
+  $net clearGuides
+  $net setSpecial
+}
+
+# A new guide goes to the head of the net's list, so the guides are created
+# last to first.
+proc release_net {net} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  [dict get $::detached $net] attach $net
+  foreach kept [lreverse [dict get $::stashed $net]] {
+    lassign $kept layer via_layer x1 y1 x2 y2 congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+}
+
+set trunks [trunk_nets $block $::env(CLOCK_PORTS)]
+set held 0
+foreach net $trunks {
+  if {[$net getWire] eq "NULL"} {
+    error "SLEW-ECO trunk [$net getName] has no wire"
+  }
+  hold_net $net
+  incr held
+}
+puts "SLEW-ECO trunks: $held trunk nets held"
+
+# --- Detailed route ----------------------------------------------------------
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route \
+  -output_drc      $build/reports/slew_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+  -verbose 1
+
+set violations 0
+if {[file exists $build/reports/slew_eco_drc.rpt]} {
+  set report [open $build/reports/slew_eco_drc.rpt]
+  set violations [llength [regexp -all -inline -line {^violation type} [read $report]]]
+  close $report
+}
+puts "SLEW-ECO detailed route violations: $violations"
+
+foreach net $trunks {
+  release_net $net
+}
+write_db $build/5_route_unswapped.odb
