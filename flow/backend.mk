@@ -111,9 +111,10 @@ TRUNK_ECO_STACK      = 0.15
 TRUNK_ECO_ROUNDS     = 12
 
 # Slew ECO (flow/eco_slew.tcl, flow/eco_swaps.tcl) on the trunk ECO's final
-# database: the repair ECO's slew repair (REPAIR_* settings) on the nets that
-# the trunk ECO's fill step routed longer, with every clock trunk held while
-# the changed nets are routed again; flavour swaps on the new extraction.
+# database: the repair ECO's slew and hold repair (REPAIR_* settings) on the
+# nets that the trunk ECO's fill step routed longer, with every clock trunk
+# held while the changed nets are routed again; flavour swaps on the new
+# extraction.
 SLEW_ECO_BUILD       = $(BUILD)/eco_slew
 
 # Sign-off and the own checks read the final views of FINAL_STAGE: the slew
@@ -254,8 +255,9 @@ eco-trunks: eco-repair
 eco-slew: eco-trunks
 	@mkdir -p $(SLEW_ECO_BUILD)/logs
 	$(STAMP) eco_slew --inputs $(TRUNK_ECO_BUILD)/6_final.odb $(TRUNK_ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_slew.tcl \
-	    flow/eco_swaps.tcl flow/trunk_guides.tcl flow/corners.tcl flow/padding.tcl \
+	    flow/eco_swaps.tcl flow/trunk_guides.tcl flow/corners.tcl flow/padding.tcl flow/hold.tcl \
 	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS \
+	    REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT \
 	    CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
 	  --outputs $(SLEW_ECO_BUILD)/5_route.odb -- \
 	  sh -c 'env ECO_SOURCE=$(TRUNK_ECO_BUILD) BUILD=$(SLEW_ECO_BUILD) $(OPENROAD) -log $(SLEW_ECO_BUILD)/logs/5_route.log flow/eco_slew.tcl \

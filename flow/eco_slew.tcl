@@ -14,9 +14,10 @@
 # or beside the driver for at most REPAIR_DRIVER_SIDE_LOADS loads. The new
 # cells are legalized with every other cell locked, and the nets whose pins
 # changed are routed again with every clock trunk held as fixed special
-# wiring, so that no trunk leaves M6 and M7 again. The routed database is
+# wiring, so that no trunk leaves M6 and M7 again. Hold is repaired with a
+# margin of REPAIR_HOLD_MARGIN ps after the buffers. The routed database is
 # written before any extraction; flow/eco_swaps.tcl then extracts, picks the
-# flavour swaps and applies them. No clock leaf or hold repair is done here.
+# flavour swaps and applies them. No clock leaf is repaired here.
 
 set source_build $::env(ECO_SOURCE)
 set build        $::env(BUILD)
@@ -190,6 +191,15 @@ foreach target $targets {
 puts "SLEW-ECO slew: [llength $targets] nets over $::env(REPAIR_SLEW) ps, $added buffers"
 set_case_analysis 0 [get_ports scan_en]
 report_state "buffers placed"
+
+# --- Hold ------------------------------------------------------------------
+# A buffer beside a weak driver speeds the path to its far load (run 22:
+# worst hold +3.4 ps before the 27 buffers and -8.1 ps after, on the
+# extraction with the new nets estimated), so hold is repaired with a
+# margin of REPAIR_HOLD_MARGIN (ps), as in the repair ECO.
+source flow/hold.tcl
+repair_hold $::env(REPAIR_HOLD_MARGIN)
+report_state "hold repaired"
 
 # --- Legalization of the new cells ---------------------------------------------
 source flow/padding.tcl

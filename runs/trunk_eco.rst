@@ -78,23 +78,88 @@ that pass 2 was to route, on guides from their own global route. The
 cause was not found; both follow the reset of pin access that trial c
 added.
 
-3 Outcome
+3 Outcome of run 21
+-------------------
+
+The trunk ECO of run 21 was not adopted, and ``FINAL_STAGE`` stayed at the
+repair ECO. The rules report stood at run 20's 260 shapes.
+
+Open causes after run 21: the router's own preference for short
+lower-layer paths between nearby pins and for M5 jogs, which blockages did
+not fully stop; and its guide check after pin access is computed anew.
+
+4 Run 22: groups of trunks, one session a step
+-----------------------------------------------
+
+Reading trial h's remaining shapes against the pins of their nets gave the
+cause that section 2 left open. Each such shape lies in the open window of
+another failing trunk of the same round:
+
+* the 1.9 um of M3 of ``clknet_0_apb_clk`` runs from the input of
+  ``delaybuf_0_apb_clk`` to the output of ``clkbuf_0_apb_clk``, 1.67 um
+  apart, across the window of ``apb_clk`` around that buffer's input;
+* the 1.85 um of M2 of ``delaynet_26_clk`` (``delaybuf_26_clk`` to
+  ``delaybuf_27_clk``, 1.76 um apart) runs through the window of
+  ``delaynet_25_clk`` in the same row.
+
+The blockages are shared by all nets, so one trunk's open window is open to
+the others. Run 22 (``make -o eco-repair THREADS=8 eco-trunks`` in run 20's
+build folder, at ``89aa2a8``; the stage's script and settings are those of
+that commit) changes the stage in three ways:
+
+* each round routes only a group of failing trunks whose windows meet no
+  other window of the group within 0.1 um (most shapes first), and holds
+  the other failing trunks as they are;
+* each round, and the fill step after the last, runs in an OpenROAD
+  session of its own. In run 21, the first detailed route of each session
+  ran, and every later route on guides made or given back after it
+  stopped with DRT-0218. In run 22 no step stopped;
+* the fill step holds every trunk, so that the router cannot move one
+  while it repairs the fill's violations, and the signal nets get guides
+  from a global route of the block.
+
+======  =============  =========  ===========  ============  =============
+Round   Failing nets   In group   Neighbours   Shapes left   Router
+        at start                  unrouted     on block      violations
+======  =============  =========  ===========  ============  =============
+1       64 (260)       26         1,662        135           2
+2       38             14         646          88            0
+3       24             9          194          59            0
+4       16             8          172          28            0
+5       8              3          87           19            0
+6       5              2          72           11            0
+7       3              2          24           18            0
+8       2              1          3            5             0
+9       1              1          --           0             0
+======  =============  =========  ===========  ============  =============
+
+Shapes are counted as the rules report counts them, on all 372 trunks. In
+rounds 3 and 7 one trunk of the group came out with shapes below M6
+(``delaynet_23_clk``: a 0.3 um M5 jog; ``clknet_0_u_contexts.g_context[22].descriptor_clk``:
+0.74 um of M4 between two stacks); each was routed clean in the next
+round. The two signal nets of round 1's violations lost their wires too.
+
+The fill step routed the 2,862 unrouted signal nets: 20,133 violations
+after the first iteration, then 1,293, 614, 12 and 0. A first fill,
+with the trunks not held and guides from a global route of the unrouted
+nets alone, had 19,846 after its first iteration and was stopped during its
+second; the number of violations did not depend on the guides, and comes
+from the density of the clock areas, where every trunk pin now has a via
+stack to M6. No trunk moved in the fill: 0 shapes below M6 outside pin
+access before and after it.
+
+The flavour-swap step on the new extraction read setup -14.7 ps and hold
++3.4 ps (the repair ECO of run 20: +4.0 ps and +10.2 ps) and swapped 27
+cells, to setup +9.7 ps on its own extraction. The stage took 44 minutes
+for the nine rounds, 35 for the fill, 4 for the swaps and 2 for the final
+views, at 12 routing threads (85 minutes in all).
+
+5 Outcome
 ---------
 
-The trunk ECO is not adopted, and ``FINAL_STAGE`` stays at the repair ECO.
-The stage and its settings (``TRUNK_ECO_*``) stay in the flow as the record
-of this attempt; ``make eco-trunks`` stops in pass 2 as in trial h. Since
-trial h, only the comments of ``flow/eco_trunks.tcl`` and ``flow/backend.mk``
-have changed. The stage repeats code of ``checks/rules_report.tcl`` (the
-test of a shape against pin access), ``flow/handoff_views.tcl`` (reading a
-wire's shapes) and ``flow/eco_repair.tcl`` (the twin guides); it was left
-so, since a shared file would change the inputs of the adopted stages and
-of the check. The
-rules report stands at run 20's 260 shapes. The row ``rules_report`` in
-``signoff/pending`` lists this as the fifth attempt.
-
-Open causes, for a next attempt: the router's own preference for short
-lower-layer paths between nearby pins and for M5 jogs, which blockages did
-not fully stop; and its guide check after pin access is computed anew. A
-trunk routed before any signal net, in the route stage itself, was not
-tried, since it reruns the flow from the clock tree (about 5 hours).
+The trunk ECO is adopted: ``FINAL_STAGE`` is ``eco-trunks``, and ``make
+signoff`` judges its views. The stage repeats code of
+``checks/rules_report.tcl`` (the test of a shape against pin access),
+``flow/handoff_views.tcl`` (reading a wire's shapes) and
+``flow/eco_repair.tcl`` (the twin guides); it was left so, since a shared
+file would change the inputs of the adopted stages and of the check.
