@@ -111,11 +111,13 @@ TRUNK_ECO_STACK      = 0.15
 TRUNK_ECO_ROUNDS     = 12
 
 # Slew ECO (flow/eco_slew.tcl, flow/eco_swaps.tcl) on the trunk ECO's final
-# database: the repair ECO's slew and hold repair (REPAIR_* settings) on the
-# nets that the trunk ECO's fill step routed longer, with every clock trunk
-# held while the changed nets are routed again; flavour swaps on the new
-# extraction.
+# database: the repair ECO's slew, clock-leaf and hold repair (REPAIR_*
+# settings) on the nets that the trunk ECO's fill step routed longer, trunk
+# guides on M6 and M7 again, and a detailed route that also repairs the
+# violations left against the trunk ECO's held wiring (trunks held only with
+# SLEW_ECO_HOLD_TRUNKS = 1); flavour swaps on the new extraction.
 SLEW_ECO_BUILD       = $(BUILD)/eco_slew
+SLEW_ECO_HOLD_TRUNKS = 0
 
 # Sign-off and the own checks read the final views of FINAL_STAGE: the slew
 # ECO (eco-slew) after the leaf, repair and trunk ECOs (run 22), the repair ECO
@@ -131,7 +133,8 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
   ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
   CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_SLEW_TARGET ECO_WIRE_SCALE ECO_HOLD_MARGIN ECO_SKEW_TARGET \
-  REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE TRUNK_ECO_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK TRUNK_ECO_ROUNDS
+  REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE TRUNK_ECO_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK TRUNK_ECO_ROUNDS \
+  SLEW_ECO_HOLD_TRUNKS
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
 .PHONY: cts route finish eco eco-leaves eco-repair eco-trunks eco-slew check-skew check-vt rules-report checks-selftest
@@ -257,7 +260,7 @@ eco-slew: eco-trunks
 	$(STAMP) eco_slew --inputs $(TRUNK_ECO_BUILD)/6_final.odb $(TRUNK_ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_slew.tcl \
 	    flow/eco_swaps.tcl flow/trunk_guides.tcl flow/corners.tcl flow/padding.tcl flow/hold.tcl \
 	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS \
-	    REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT \
+	    REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT REPAIR_CLOCK_SLEW SLEW_ECO_HOLD_TRUNKS \
 	    CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
 	  --outputs $(SLEW_ECO_BUILD)/5_route.odb -- \
 	  sh -c 'env ECO_SOURCE=$(TRUNK_ECO_BUILD) BUILD=$(SLEW_ECO_BUILD) $(OPENROAD) -log $(SLEW_ECO_BUILD)/logs/5_route.log flow/eco_slew.tcl \

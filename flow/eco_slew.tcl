@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
-# eco_slew.tcl : slew repair on the trunk ECO's routed and extracted
-#                database, with every clock trunk held
+# eco_slew.tcl : slew, clock-leaf and hold repair, and a repair of routing
+#                violations, on the trunk ECO's routed and extracted database
 # ---------------------------------------------------------------------------
 #
 # The trunk ECO's fill step routes again the signal nets that it took out
@@ -11,13 +11,16 @@
 # (ps, slow corner, scan enable freed), the loads are grouped (a load joins
 # a group when it lies within REPAIR_REACH um of one of its members), and
 # each group with a pin over the limit gets a REPAIR_BUFFER at its centre,
-# or beside the driver for at most REPAIR_DRIVER_SIDE_LOADS loads. The new
-# cells are legalized with every other cell locked, and the nets whose pins
-# changed are routed again with every clock trunk held as fixed special
-# wiring, so that no trunk leaves M6 and M7 again. Hold is repaired with a
-# margin of REPAIR_HOLD_MARGIN ps after the buffers. The routed database is
-# written before any extraction; flow/eco_swaps.tcl then extracts, picks the
-# flavour swaps and applies them. No clock leaf is repaired here.
+# or beside the driver for at most REPAIR_DRIVER_SIDE_LOADS loads. A clock
+# leaf with a register clock pin over REPAIR_CLOCK_SLEW gets copies of its
+# driver as in the repair ECO (run 22: 87.7 ps at TT on a context's pointer
+# leaf, which the fill step had routed again), and hold is repaired with a
+# margin of REPAIR_HOLD_MARGIN ps. The new cells are legalized with every
+# other cell locked, the nets whose pins changed are routed again, the
+# trunks get guides on M6 and M7 again, and the detailed router also
+# repairs the violations that the trunk ECO left against held wiring. The
+# routed database is written before any extraction; flow/eco_swaps.tcl then
+# extracts, picks the flavour swaps and applies them.
 
 set source_build $::env(ECO_SOURCE)
 set build        $::env(BUILD)
@@ -192,6 +195,84 @@ puts "SLEW-ECO slew: [llength $targets] nets over $::env(REPAIR_SLEW) ps, $added
 set_case_analysis 0 [get_ports scan_en]
 report_state "buffers placed"
 
+
+# --- Clock leaves ------------------------------------------------------------
+#
+# A clock leaf with a register clock pin over REPAIR_CLOCK_SLEW (ps, slow
+# corner) keeps on its driver the group of registers nearest to it; every
+# other group gets a copy of the driver, a clock gate or a buffer, with its
+# inputs on the same nets, at the group's centre (run 18: context 0's
+# counter gate, an ICGx5, 68 ps at a register 23 um away).
+proc is_register_term {iterm} {
+  set name [[[$iterm getInst] getMaster] getName]
+  return [expr {[string match SDF* $name] || [string match *DFF* $name]}]
+}
+set copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [is_register_term $iterm]} {
+      lappend sinks $iterm
+      set worst [expr {max($worst, [pin_slew [sta::find_pin [$iterm getName]]])}]
+    }
+  }
+  if {$driver eq "" || $worst <= $::env(REPAIR_CLOCK_SLEW)} {
+    continue
+  }
+  set original [$driver getInst]
+  lassign [term_centre $driver] dx dy
+  set groups [term_groups $sinks $reach]
+  set nearest ""
+  set distance ""
+  foreach group $groups {
+    lassign [term_centre [lindex $group 0]] gx gy
+    set d [expr {abs($gx - $dx) + abs($gy - $dy)}]
+    if {$distance eq "" || $d < $distance} {
+      set distance $d
+      set nearest $group
+    }
+  }
+  foreach group $groups {
+    if {$group eq $nearest} {
+      continue
+    }
+    incr copies
+    set master [$original getMaster]
+    set copy [odb::dbInst_create $block $master eco_trunkclkcopy_$copies]
+    set copy_net [odb::dbNet_create $block eco_trunkclknet_$copies]
+    $copy_net setSigType CLOCK
+    set sx 0
+    set sy 0
+    foreach term $group {
+      lassign [term_centre $term] x y
+      incr sx $x
+      incr sy $y
+    }
+    $copy setLocation [expr {$sx / [llength $group] - [$master getWidth] / 2}] \
+                      [expr {$sy / [llength $group] - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$original getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        [$copy findITerm [$mterm getName]] connect $copy_net
+      } else {
+        [$copy findITerm [$mterm getName]] connect [$iterm getNet]
+      }
+    }
+    foreach term $group {
+      $term disconnect
+      $term connect $copy_net
+
 # --- Hold ------------------------------------------------------------------
 # A buffer beside a weak driver speeds the path to its far load (run 22:
 # worst hold +3.4 ps before the 27 buffers and -8.1 ps after, on the
@@ -251,13 +332,42 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/congestion_slew_eco.rpt
 
 
-# --- Clock trunks held ----------------------------------------------------------
+# --- Clock trunk guides --------------------------------------------------------
 #
-# Every trunk net is held as a fixed special copy of its wire, with the wire
-# detached and its guides kept aside while the router runs, as in the trunk
-# ECO (flow/eco_trunks.tcl: the router removes the wires of special nets and
-# stops on their guides with DRT-0218).
+# A clock-leaf copy joins the trunk net ahead of its driver, which then loses
+# its wire above. Every trunk net gets guides on M6 and M7 alone, doubled on
+# the other trunk layer (flow/trunk_guides.tcl), as in the repair ECO, so
+# that a trunk that the router takes up again stays on them.
 source flow/trunk_guides.tcl
+route_trunk_guides
+set tech [ord::get_db_tech]
+set twin_of [dict create \
+  $::env(MIN_TRUNK_LAYER) [$tech findLayer $::env(MAX_TRUNK_LAYER)] \
+  $::env(MAX_TRUNK_LAYER) [$tech findLayer $::env(MIN_TRUNK_LAYER)]]
+set twins 0
+foreach net [trunk_nets $block $::env(CLOCK_PORTS)] {
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {[dict exists $twin_of $layer]} {
+      set twin [dict get $twin_of $layer]
+      odb::dbGuide_create $net $twin $twin [$guide getBox] 0
+      incr twins
+    }
+  }
+}
+puts "SLEW-ECO trunks: $twins guides added on the other trunk layer"
+
+# --- Clock trunks held (SLEW_ECO_HOLD_TRUNKS = 1) ---------------------------------
+#
+# Every trunk net can be held as a fixed special copy of its wire, with the
+# wire detached and its guides kept aside while the router runs, as in the
+# trunk ECO (flow/eco_trunks.tcl: the router removes the wires of special
+# nets and stops on their guides with DRT-0218). Run 22 showed that the
+# router does not keep every spacing rule against held wiring: sign-off of
+# the trunk ECO found 180 corner, end-of-line and metal spacing violations
+# on M2 to M5 between trunks and signal nets. Held trunks are therefore
+# left out (SLEW_ECO_HOLD_TRUNKS = 0): the router repairs those violations,
+# and may move a trunk while it does so.
 set detached [dict create]
 set stashed  [dict create]
 proc hold_net {net} {
@@ -322,15 +432,17 @@ proc release_net {net} {
 }
 
 set trunks [trunk_nets $block $::env(CLOCK_PORTS)]
-set held 0
-foreach net $trunks {
-  if {[$net getWire] eq "NULL"} {
-    error "SLEW-ECO trunk [$net getName] has no wire"
+set held {}
+if {$::env(SLEW_ECO_HOLD_TRUNKS)} {
+  foreach net $trunks {
+    if {[$net getWire] eq "NULL"} {
+      error "SLEW-ECO trunk [$net getName] has no wire"
+    }
+    hold_net $net
+    lappend held $net
   }
-  hold_net $net
-  incr held
 }
-puts "SLEW-ECO trunks: $held trunk nets held"
+puts "SLEW-ECO trunks: [llength $held] of [llength $trunks] trunk nets held"
 
 # --- Detailed route ----------------------------------------------------------
 set_thread_count $::env(ROUTE_THREADS)
@@ -347,7 +459,7 @@ if {[file exists $build/reports/slew_eco_drc.rpt]} {
 }
 puts "SLEW-ECO detailed route violations: $violations"
 
-foreach net $trunks {
+foreach net $held {
   release_net $net
 }
 write_db $build/5_route_unswapped.odb
