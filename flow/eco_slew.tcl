@@ -272,6 +272,12 @@ foreach net [$block getNets] {
     foreach term $group {
       $term disconnect
       $term connect $copy_net
+    }
+    puts "SLEW-ECO clock leaf [$net getName]: [format %.1f $worst] ps, [llength $group] of\
+          [llength $sinks] registers behind eco_trunkclkcopy_$copies ([$master getName])"
+  }
+}
+puts "SLEW-ECO clock leaves: $copies driver copies"
 
 # --- Hold ------------------------------------------------------------------
 # A buffer beside a weak driver speeds the path to its far load (run 22:

@@ -154,6 +154,34 @@ cells, to setup +9.7 ps on its own extraction. The stage took 44 minutes
 for the nine rounds, 35 for the fill, 4 for the swaps and 2 for the final
 views, at 12 routing threads (85 minutes in all).
 
+5 Sign-off of run 22's views
+----------------------------
+
+``signoff run signoff/mre.toml -D final=build/mre/eco_trunks`` (started by
+``make -o eco-repair THREADS=8 SIGNOFF_FLAGS=--record signoff`` at
+``89aa2a8``; the make was stopped after the sign-off run, so no own check
+ran and nothing was recorded) ended SIGNOFF FAIL. Setup and hold pass
+(+9.7 ps at SS, +3.4 ps at FF); four checks fail:
+
+* routing: 180 violations of the router's rules (corner spacing on M2 to
+  M5, end-of-line keep-out and spacing on M4 and M5, metal spacing on M4),
+  each between a trunk and a signal net, such as ``clknet_0_apb_clk_regs``
+  and ``net7918`` at (105.618, 135.711) um;
+* drc: 35 markers of the kit's deck, of the same kinds (M2.S.6 and M3.S.6
+  corner spacing, M4.S.2 and M5.S.2 spacing);
+* electrical: 8 pins over the 320 ps slew limit at SS, worst
+  ``u_meta_pipe.stage1_data[130]/D`` at 547.6 ps, on nets that the fill
+  step routed again;
+* clocks: 11 register clock pins over 60 ps at TT, worst 87.7 ps at
+  ``u_contexts.g_context[10].pointer[3]/CLK``, on a clock leaf that the
+  fill step routed again as a neighbour.
+
+The violations lie where one side was held as fixed special wiring while
+the other was routed: the router does not keep these spacing rules against
+special wiring, and the stage's own count of violations (0 in the fill,
+at most 2 in a round) did not see them. Leaf clock nets are not trunks, so
+the stage took them out as neighbours like any signal net.
+
 5 Outcome
 ---------
 
