@@ -119,12 +119,18 @@ TRUNK_ECO_ROUNDS     = 12
 SLEW_ECO_BUILD       = $(BUILD)/eco_slew
 SLEW_ECO_HOLD_TRUNKS = 0
 
-# Sign-off and the own checks read the final views of FINAL_STAGE: the slew
-# ECO (eco-slew) after the leaf, repair and trunk ECOs (run 22), the repair ECO
+# Touch-up ECO: the slew ECO's script once more, on the slew ECO's own
+# extraction, where its hold repair on estimated new nets left hold at
+# -2.0 ps (run 23).
+TOUCHUP_ECO_BUILD    = $(BUILD)/eco_touchup
+
+# Sign-off and the own checks read the final views of FINAL_STAGE: the
+# touch-up ECO (eco-touchup) after the leaf, repair, trunk and slew ECOs
+# (runs 22 to 24), the repair ECO
 # (eco-repair) that runs 19 and 20 signed, or the flavour-swap ECO (eco)
 # that runs 14 and 17 signed
-FINAL_STAGE          = eco-slew
-FINAL_BUILD          = $(SLEW_ECO_BUILD)
+FINAL_STAGE          = eco-touchup
+FINAL_BUILD          = $(TOUCHUP_ECO_BUILD)
 
 SDC_SHIFT ?= constraints/mre_shift.sdc
 
@@ -137,7 +143,7 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   SLEW_ECO_HOLD_TRUNKS
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
-.PHONY: cts route finish eco eco-leaves eco-repair eco-trunks eco-slew check-skew check-vt rules-report checks-selftest
+.PHONY: cts route finish eco eco-leaves eco-repair eco-trunks eco-slew eco-touchup check-skew check-vt rules-report checks-selftest
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -271,6 +277,24 @@ eco-slew: eco-trunks
 	  --outputs $(SLEW_ECO_BUILD)/6_final.odb $(SLEW_ECO_BUILD)/6_final.def $(SLEW_ECO_BUILD)/6_final.v $(SLEW_ECO_BUILD)/6_final.spef \
 	    $(SLEW_ECO_BUILD)/6_final.gds -- \
 	  env BUILD=$(SLEW_ECO_BUILD) $(OPENROAD) -log $(SLEW_ECO_BUILD)/logs/6_final.log flow/finish.tcl
+
+# The touch-up ECO runs the slew ECO's script on the slew ECO's final views.
+eco-touchup: eco-slew
+	@mkdir -p $(TOUCHUP_ECO_BUILD)/logs
+	$(STAMP) eco_touchup --inputs $(SLEW_ECO_BUILD)/6_final.odb $(SLEW_ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_slew.tcl \
+	    flow/eco_swaps.tcl flow/trunk_guides.tcl flow/corners.tcl flow/padding.tcl flow/hold.tcl \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS \
+	    REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT REPAIR_CLOCK_SLEW SLEW_ECO_HOLD_TRUNKS \
+	    CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
+	  --outputs $(TOUCHUP_ECO_BUILD)/5_route.odb -- \
+	  sh -c 'env ECO_SOURCE=$(SLEW_ECO_BUILD) BUILD=$(TOUCHUP_ECO_BUILD) $(OPENROAD) -log $(TOUCHUP_ECO_BUILD)/logs/5_route.log flow/eco_slew.tcl \
+	    && env SWAP_STEP=pick BUILD=$(TOUCHUP_ECO_BUILD) $(OPENROAD) -log $(TOUCHUP_ECO_BUILD)/logs/5_swaps.log flow/eco_swaps.tcl \
+	    && env SWAP_STEP=apply BUILD=$(TOUCHUP_ECO_BUILD) $(OPENROAD) -log $(TOUCHUP_ECO_BUILD)/logs/5_apply.log flow/eco_swaps.tcl'
+	BUILD=$(TOUCHUP_ECO_BUILD) $(STAMP) finish --inputs $(TOUCHUP_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
+	  --vars PLATFORM THREADS FILL_CELLS \
+	  --outputs $(TOUCHUP_ECO_BUILD)/6_final.odb $(TOUCHUP_ECO_BUILD)/6_final.def $(TOUCHUP_ECO_BUILD)/6_final.v $(TOUCHUP_ECO_BUILD)/6_final.spef \
+	    $(TOUCHUP_ECO_BUILD)/6_final.gds -- \
+	  env BUILD=$(TOUCHUP_ECO_BUILD) $(OPENROAD) -log $(TOUCHUP_ECO_BUILD)/logs/6_final.log flow/finish.tcl
 
 # ---------------------------------------------------------------------------
 # Layout checks

@@ -133,6 +133,7 @@ foreach net [$block getNets] {
   }
 }
 set added 0
+set buffers 0
 foreach target $targets {
   lassign $target net driver loads over
   if {$driver eq ""} {
@@ -150,6 +151,12 @@ foreach target $targets {
       continue
     }
     incr added
+    # A second pass on this stage's output (the touch-up ECO) skips the
+    # names that the first pass took.
+    while {[$block findInst eco_trunkbuf_$added] ne "NULL"} {
+      incr added
+    }
+    incr buffers
     set buffer [odb::dbInst_create $block $buffer_master eco_trunkbuf_$added]
     set buffer_net [odb::dbNet_create $block eco_trunknet_$added]
     if {[llength $group] <= $::env(REPAIR_DRIVER_SIDE_LOADS)} {
@@ -191,7 +198,7 @@ foreach target $targets {
           loads behind eco_trunkbuf_$added, placed at the $side"
   }
 }
-puts "SLEW-ECO slew: [llength $targets] nets over $::env(REPAIR_SLEW) ps, $added buffers"
+puts "SLEW-ECO slew: [llength $targets] nets over $::env(REPAIR_SLEW) ps, $buffers buffers"
 set_case_analysis 0 [get_ports scan_en]
 report_state "buffers placed"
 
@@ -208,6 +215,7 @@ proc is_register_term {iterm} {
   return [expr {[string match SDF* $name] || [string match *DFF* $name]}]
 }
 set copies 0
+set made 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -245,6 +253,10 @@ foreach net [$block getNets] {
     }
     incr copies
     set master [$original getMaster]
+    while {[$block findInst eco_trunkclkcopy_$copies] ne "NULL"} {
+      incr copies
+    }
+    incr made
     set copy [odb::dbInst_create $block $master eco_trunkclkcopy_$copies]
     set copy_net [odb::dbNet_create $block eco_trunkclknet_$copies]
     $copy_net setSigType CLOCK
@@ -277,7 +289,7 @@ foreach net [$block getNets] {
           [llength $sinks] registers behind eco_trunkclkcopy_$copies ([$master getName])"
   }
 }
-puts "SLEW-ECO clock leaves: $copies driver copies"
+puts "SLEW-ECO clock leaves: $made driver copies"
 
 # --- Hold ------------------------------------------------------------------
 # A buffer beside a weak driver speeds the path to its far load (run 22:
