@@ -118,10 +118,12 @@ TRUNK_ECO_ROUNDS     = 12
 # SLEW_ECO_HOLD_TRUNKS = 1); flavour swaps on the new extraction.
 SLEW_ECO_BUILD       = $(BUILD)/eco_slew
 SLEW_ECO_HOLD_TRUNKS = 0
+SLEW_ECO_PLACE       = driver
 
 # Touch-up ECO: the slew ECO's script once more, on the slew ECO's own
 # extraction, where its hold repair on estimated new nets left hold at
-# -2.0 ps (run 23).
+# -2.0 ps and its buffers beside the drivers left 6 pins over the slew limit
+# (run 23); here a buffer for few loads goes halfway to them.
 TOUCHUP_ECO_BUILD    = $(BUILD)/eco_touchup
 
 # Sign-off and the own checks read the final views of FINAL_STAGE: the
@@ -140,7 +142,7 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
   CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_SLEW_TARGET ECO_WIRE_SCALE ECO_HOLD_MARGIN ECO_SKEW_TARGET \
   REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE TRUNK_ECO_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK TRUNK_ECO_ROUNDS \
-  SLEW_ECO_HOLD_TRUNKS
+  SLEW_ECO_HOLD_TRUNKS SLEW_ECO_PLACE
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
 .PHONY: cts route finish eco eco-leaves eco-repair eco-trunks eco-slew eco-touchup check-skew check-vt rules-report checks-selftest
@@ -266,7 +268,7 @@ eco-slew: eco-trunks
 	$(STAMP) eco_slew --inputs $(TRUNK_ECO_BUILD)/6_final.odb $(TRUNK_ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_slew.tcl \
 	    flow/eco_swaps.tcl flow/trunk_guides.tcl flow/corners.tcl flow/padding.tcl flow/hold.tcl \
 	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS \
-	    REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT REPAIR_CLOCK_SLEW SLEW_ECO_HOLD_TRUNKS \
+	    REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT REPAIR_CLOCK_SLEW SLEW_ECO_HOLD_TRUNKS SLEW_ECO_PLACE \
 	    CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
 	  --outputs $(SLEW_ECO_BUILD)/5_route.odb -- \
 	  sh -c 'env ECO_SOURCE=$(TRUNK_ECO_BUILD) BUILD=$(SLEW_ECO_BUILD) $(OPENROAD) -log $(SLEW_ECO_BUILD)/logs/5_route.log flow/eco_slew.tcl \
@@ -284,10 +286,10 @@ eco-touchup: eco-slew
 	$(STAMP) eco_touchup --inputs $(SLEW_ECO_BUILD)/6_final.odb $(SLEW_ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_slew.tcl \
 	    flow/eco_swaps.tcl flow/trunk_guides.tcl flow/corners.tcl flow/padding.tcl flow/hold.tcl \
 	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS \
-	    REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT REPAIR_CLOCK_SLEW SLEW_ECO_HOLD_TRUNKS \
+	    REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT REPAIR_CLOCK_SLEW SLEW_ECO_HOLD_TRUNKS SLEW_ECO_PLACE \
 	    CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
 	  --outputs $(TOUCHUP_ECO_BUILD)/5_route.odb -- \
-	  sh -c 'env ECO_SOURCE=$(SLEW_ECO_BUILD) BUILD=$(TOUCHUP_ECO_BUILD) $(OPENROAD) -log $(TOUCHUP_ECO_BUILD)/logs/5_route.log flow/eco_slew.tcl \
+	  sh -c 'env ECO_SOURCE=$(SLEW_ECO_BUILD) BUILD=$(TOUCHUP_ECO_BUILD) SLEW_ECO_PLACE=middle $(OPENROAD) -log $(TOUCHUP_ECO_BUILD)/logs/5_route.log flow/eco_slew.tcl \
 	    && env SWAP_STEP=pick BUILD=$(TOUCHUP_ECO_BUILD) $(OPENROAD) -log $(TOUCHUP_ECO_BUILD)/logs/5_swaps.log flow/eco_swaps.tcl \
 	    && env SWAP_STEP=apply BUILD=$(TOUCHUP_ECO_BUILD) $(OPENROAD) -log $(TOUCHUP_ECO_BUILD)/logs/5_apply.log flow/eco_swaps.tcl'
 	BUILD=$(TOUCHUP_ECO_BUILD) $(STAMP) finish --inputs $(TOUCHUP_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \

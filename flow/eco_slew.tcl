@@ -164,6 +164,15 @@ foreach target $targets {
       # driver and drives the wire.
       lassign [term_centre $driver] cx cy
       set side driver
+      if {$::env(SLEW_ECO_PLACE) eq "middle"} {
+        # Halfway between the driver and the group's first load, so that
+        # each half of a long wire gets its own driver (run 23: a buffer
+        # beside the driver still left 403 ps at the far load).
+        lassign [term_centre [lindex $group 0]] lx ly
+        set cx [expr {($cx + $lx) / 2}]
+        set cy [expr {($cy + $ly) / 2}]
+        set side middle
+      }
     } else {
       set sx 0
       set sy 0

@@ -182,6 +182,25 @@ special wiring, and the stage's own count of violations (0 in the fill,
 at most 2 in a round) did not see them. Leaf clock nets are not trunks, so
 the stage took them out as neighbours like any signal net.
 
+6 Run 23: slew ECO on run 22
+----------------------------
+
+The slew ECO (``make eco-slew``, ``flow/eco_slew.tcl``) at ``7a7aabb``
+reads run 22's final views and their extraction and repairs what the fill
+step broke, as the repair ECO does: 27 buffers on nets over 280 ps (each
+beside its driver, one load each but one; worst 547.6 ps before), 5
+copies of clock-leaf buffers for registers over 58 ps at SS on four
+position leaves of the contexts (worst 93.3 ps), and hold with a 5 ps
+margin (7 buffers; the slew buffers had taken hold from +3.4 to -8.1 ps on
+the estimate, since a buffer beside a weak driver speeds the path to its
+far load). The trunks get their M6 and M7 guides again and are not held,
+so that the router sees the 180 violations against them: 1,622 violations
+after the first iteration, then 137, 114, 1 and 0. The flavour-swap step
+read setup +4.1 ps and hold -2.0 ps on the new extraction and swapped 4
+cells (setup +8.4 ps); it does not repair hold. The stage took 35 minutes
+(first tries stopped: one with the trunks held, found to leave the same
+kind of violations, and one on a script error).
+
 5 Outcome
 ---------
 
