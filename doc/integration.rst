@@ -340,8 +340,10 @@ The limitations that the chip team should know are listed below.
 * Sign-off passes (runs 19 and 20), but the clock-trunk rule is open: the
   own rules report finds 260 shapes of clock-trunk wiring below M6 beyond
   pin access in run 20 (1,234 in run 19), short jogs through M5 and pin
-  access beyond 1 um. A trunk ECO tried on run 20 (run 21) was not adopted.
-  Release 1.0 is not made while the rule stands.
+  access beyond 1 um. Trunk ECOs tried on run 20 (runs 21 to 24) were not
+  adopted: the one that cleared the rule broke spacing, slew and clock-pin
+  slew, and its repairs brought trunk shapes back. Release 1.0 is not made
+  while the rule stands.
 * A node that meets the walk limit and parks for lack of an output slot
   resumes only when its port has credit, although the walk-limit copy takes
   none. This weakness is open.

@@ -126,13 +126,15 @@ SLEW_ECO_PLACE       = driver
 # (run 23); here a buffer for few loads goes halfway to them.
 TOUCHUP_ECO_BUILD    = $(BUILD)/eco_touchup
 
-# Sign-off and the own checks read the final views of FINAL_STAGE: the
-# touch-up ECO (eco-touchup) after the leaf, repair, trunk and slew ECOs
-# (runs 22 to 24), the repair ECO
-# (eco-repair) that runs 19 and 20 signed, or the flavour-swap ECO (eco)
-# that runs 14 and 17 signed
-FINAL_STAGE          = eco-touchup
-FINAL_BUILD          = $(TOUCHUP_ECO_BUILD)
+# Sign-off and the own checks read the final views of FINAL_STAGE: the repair
+# ECO (eco-repair) after the leaf ECO, which runs 19 and 20 signed, or the
+# flavour-swap ECO (eco) that runs 14 and 17 signed. The trunk, slew and
+# touch-up ECOs (runs 22 to 24) follow the repair ECO but are not on the
+# sign-off path: run 22 cleared the trunk rule and broke spacing, slew and
+# clock-pin slew, and runs 23 and 24 repaired most of that but not all
+# (run record "Trunk ECO trials", sections 4 to 7).
+FINAL_STAGE          = eco-repair
+FINAL_BUILD          = $(REPAIR_ECO_BUILD)
 
 SDC_SHIFT ?= constraints/mre_shift.sdc
 

@@ -42,6 +42,14 @@
 #     and flow/eco_swaps.tcl then extracts, picks flavour swaps and
 #     applies them.
 #
+# Run 22 (run record "Trunk ECO trials", sections 4 and 5): nine rounds left
+# no trunk shape below M6 outside pin access and the fill step routed with
+# no violation, but sign-off found 180 spacing violations between trunks
+# and signal nets, where one side had been held as special wiring, which
+# the router does not check against these rules; and the fill step had
+# routed some signal nets and clock leaves longer (slew and clock-pin slew
+# over their limits). The stage is not on the sign-off path.
+#
 # Each step runs in a session of its own because in run 21 every detailed
 # route after the first in one session, on guides created or given back
 # after the first, stopped with DRT-0218 ("guide is not connected to

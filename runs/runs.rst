@@ -34,6 +34,8 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 19     GDS, sign-off       43ed9fd      +5.3      0          +9.7      0         0      48,634     7,181       `leaf_eco`_
 20     GDS, sign-off       25df4bd      +8.2      0          +10.2     0         0      48,634     7,181       `leaf_eco`_
 21     ECO trials on 20    42fd763      --        --         --        --        --     --         --          `trunk_eco`_
+22     ECO on 20           89aa2a8      +9.7      0          +3.4      --        35     --         --          `trunk_eco`_
+23     ECO on 22           7a7aabb      +8.3      0          -2.0      --        0      48,673     7,188       `trunk_eco`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -65,6 +67,11 @@ on M6 and M7 again, doubled on the other trunk layer) on run 18's database.
 Run 21 is a series of trunk ECO trials on run 20's final database, from
 ``25f8e4f`` to ``42fd763``; none wrote a routed database, so it has no
 timing figures, and it is not adopted (run record "Trunk ECO trials").
+Run 22 is the trunk ECO in rounds on run 20's final database, judged by a
+sign-off run that was not recorded; its DRC figure is the kit deck's
+markers (35), beside 180 of the router's rules. Run 23 is the slew ECO on
+run 22, judged the same way. Neither is adopted (run record "Trunk ECO
+trials", sections 4 to 7).
 From run 14 on, cells are standard cells without tap, fill or decap
 in the final database, and area is sign-off's cell area.
 

@@ -97,10 +97,12 @@ another failing trunk of the same round:
 
 * the 1.9 um of M3 of ``clknet_0_apb_clk`` runs from the input of
   ``delaybuf_0_apb_clk`` to the output of ``clkbuf_0_apb_clk``, 1.67 um
-  apart, across the window of ``apb_clk`` around that buffer's input;
+  apart, across the window of ``apb_clk`` around that buffer's input pin
+  (88.848 to 88.890 um, 71.037 to 71.253 um);
 * the 1.85 um of M2 of ``delaynet_26_clk`` (``delaybuf_26_clk`` to
   ``delaybuf_27_clk``, 1.76 um apart) runs through the window of
-  ``delaynet_25_clk`` in the same row.
+  ``delaynet_25_clk`` around the input of ``delaybuf_26_clk`` (117.576 um)
+  in the same row.
 
 The blockages are shared by all nets, so one trunk's open window is open to
 the others. Run 22 (``make -o eco-repair THREADS=8 eco-trunks`` in run 20's
@@ -113,7 +115,8 @@ that commit) changes the stage in three ways:
 * each round, and the fill step after the last, runs in an OpenROAD
   session of its own. In run 21, the first detailed route of each session
   ran, and every later route on guides made or given back after it
-  stopped with DRT-0218. In run 22 no step stopped;
+  stopped with DRT-0218. In run 22 no step stopped; that the shared
+  session was the cause is inferred from this, not traced in the router;
 * the fill step holds every trunk, so that the router cannot move one
   while it repairs the fill's violations, and the signal nets get guides
   from a global route of the block.
@@ -130,7 +133,7 @@ Round   Failing nets   In group   Neighbours   Shapes left   Router
 6       5              2          72           11            0
 7       3              2          24           18            0
 8       2              1          3            5             0
-9       1              1          --           0             0
+9       1              1          0            0             0
 ======  =============  =========  ===========  ============  =============
 
 Shapes are counted as the rules report counts them, on all 372 trunks. In
@@ -201,12 +204,60 @@ cells (setup +8.4 ps); it does not repair hold. The stage took 35 minutes
 (first tries stopped: one with the trunks held, found to leave the same
 kind of violations, and one on a script error).
 
-5 Outcome
+Sign-off of run 23's views (``make THREADS=8 SIGNOFF_FLAGS=--record
+FINAL_STAGE= signoff`` in run 20's build folder at ``bb4e7ca``, with
+``FINAL_BUILD`` pointing at the slew ECO; its own checks were stopped after
+the skew check, and its record of figures was not kept) ended SIGNOFF FAIL
+with 24 checks passing. Routing and the kit's DRC now pass. Three fail:
+
+* slack: hold -2.0 ps at FF on one scan path,
+  ``u_contexts.g_context[20].flow[3]/QN`` to ``u_contexts.g_context[9].port[2]/SI``;
+  setup passes (+8.3 ps at SS);
+* electrical: 6 pins over 320 ps at SS, worst
+  ``u_meta_pipe.stage1_data[241]/D`` at 402.8 ps: a buffer beside a weak
+  driver of a long wire still leaves the far load slow;
+* clocks: 10 register clock pins over 60 ps at TT, worst 63.8 ps at
+  ``u_contexts.g_context[9].port[2]/CLK`` (the skew check reads 66.3 ps at
+  SS); the clock-leaf repair copied only drivers of nets typed as clock,
+  and missed these leaves.
+
+Skew stays within its limit (``clk`` 56.7 ps at SS, list banks 2.7 ps).
+The rules report (``make rules-report`` with ``FINAL_BUILD`` at the slew
+ECO) finds 19 trunk shapes below M6 beyond pin access, on four trunks: the
+router moved them while it repaired the violations beside them, or routed
+them again after a clock-leaf copy joined them (``clknet_0`` of the
+position clocks of contexts 9, 10 and 14, and ``clknet_3_0_0_clk_regs``),
+mostly as M5 jogs of 0.3 to 1.5 um. Padding and reserved tracks stay clean.
+
+7 Run 24: touch-up ECO on run 23
+--------------------------------
+
+RUN24
+
+8 Outcome
 ---------
 
-The trunk ECO is adopted: ``FINAL_STAGE`` is ``eco-trunks``, and ``make
-signoff`` judges its views. The stage repeats code of
-``checks/rules_report.tcl`` (the test of a shape against pin access),
-``flow/handoff_views.tcl`` (reading a wire's shapes) and
-``flow/eco_repair.tcl`` (the twin guides); it was left so, since a shared
+None of runs 22 to 24 is adopted, and ``FINAL_STAGE`` stays at the repair
+ECO of run 20 (SIGNOFF PASS, 260 trunk shapes). The three stages stay in
+the flow, outside the sign-off path, as the record of these attempts. Run
+22 shows that the trunk rule can be met on this block: nine rounds of
+trunks with disjoint windows, one session each, left no shape below M6.
+What breaks, and what a next attempt should change:
+
+* wiring held as special nets: the router does not keep the spacing rules
+  against it (180 violations in run 22). Held wiring should be FIXED
+  routed wiring of the nets themselves, which the router reads as a net's
+  fixed shapes and checks like any other;
+* clock leaves taken out as neighbours and routed again longer (clock-pin
+  slew over 60 ps in runs 22 to 24): a neighbour should be a signal net
+  only;
+* slew buffers beside a weak driver of a long wire (runs 23 and 24): the
+  wire itself needs a buffer along it, or the net a shorter route;
+* repairs after the trunk ECO that let the router move trunks (19 shapes
+  in run 23).
+
+The stages repeat code of ``checks/rules_report.tcl`` (the test of a shape
+against pin access), ``flow/handoff_views.tcl`` (reading a wire's shapes),
+``flow/eco_repair.tcl`` (the twin guides, the slew and clock-leaf repair,
+legalization) and ``flow/eco_leaves.tcl``; it was left so, since a shared
 file would change the inputs of the adopted stages and of the check.

@@ -58,7 +58,7 @@ runs, section 1).
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | run 20 sign-off |
 | Static IR drop per rail | at most 3% | 2.0% (14.0 mV), fed at the M9 pins; an estimate, since the SRAM power is estimated | run 20 sign-off |
 | DRC and LVS | no class of error beyond a stock block's | passes; the router left no violation | run 20 sign-off |
-| Manufacturability rules report | no exception | 260 clock-trunk shapes below M6 beyond pin access on 372 trunk nets (run 19: 1,234); padding and reserved tracks clean (`runs/rules_report_run20.txt`, written by `make rules-report`); five attempts, the last not adopted (run 21) | run 20, `make rules-report` |
+| Manufacturability rules report | no exception | 260 clock-trunk shapes below M6 beyond pin access on 372 trunk nets (run 19: 1,234); padding and reserved tracks clean (`runs/rules_report_run20.txt`, written by `make rules-report`). Outside the sign-off path, run 22's trunk ECO reached 0 and run 23's repairs of it 19, neither signed off (Status) | run 20, `make rules-report` |
 | Global route | no overflow | 0 | run 14 |
 | Power at the workload | (reported) | 103.2 mW at TT (an estimate: the SRAM power is estimated) | run 20 sign-off |
 
@@ -102,20 +102,45 @@ record "Leaf ECO with trunk guides, and the repair ECO"):
 Open, each with its figure, cause and attempts in `signoff/pending`, the one
 list of open items: the rules report (260 clock-trunk shapes below M6 in run
 20, from 2,517 in run 14: the detailed router's short jogs through M5 and pin
-access beyond the 1 um window), and two mutant survivors that no bench check
+access beyond the 1 um window; runs 22 to 24 below), and two mutant survivors that no bench check
 from the specification can tell apart. Release 1.0 is not made while the
 rules report has exceptions. The hand-off views are built from run 20's
 database by its own checks, and their check passes (abstract with 612 M6 and 852 M7 openings; the three timing models within 10 ps or 5% of the layout's timing; the self-test rejects each of its four faults).
 
-The fifth attempt at the trunk rule, a trunk ECO (`make eco-trunks`,
-`flow/eco_trunks.tcl`), was tried on run 20's database as run 21 (run record
-"Trunk ECO trials") and is not adopted. It routes the failing trunks again
-with every other net held and M1 to M5 blocked outside their pins' windows
-of pin access: 44 shapes were left on 20 trunks after one round, 63 on 19
-after four, and its second pass, which routes the signal nets taken out for
-the trunks, stops with DRT-0218 (the router's guide check) on 1,002 nets.
-The stage stays in the flow as the record of that attempt, outside the
-sign-off path, and stops there as it did.
+Attempts at the trunk rule after run 20 follow the repair ECO as stages of
+their own, outside the sign-off path (run record "Trunk ECO trials"):
+
+* Run 21 (`make eco-trunks` at `42fd763`): the failing trunks routed again
+  with every other net held and M1 to M5 blocked outside their pins'
+  windows. It left 44 to 63 shapes, and its second pass stopped with
+  DRT-0218.
+* Run 22 (`make eco-trunks` at `89aa2a8`) found both causes. The blockages
+  of one trunk's open window let the others through. Every detailed route
+  after the first in one OpenROAD session stopped on guides made after
+  that first route. The stage therefore routes a group of trunks whose
+  windows meet no other window of the group, one session a round. Nine
+  rounds left **no** trunk shape below M6, and a fill step routed the
+  2,862 signal nets taken out, with no violation. Sign-off failed all the
+  same. The router does not keep the spacing rules against wiring held
+  as special nets: 180 router-rule and 35 deck violations between trunks
+  and signal nets. The fill had also routed some nets longer (8 pins over
+  the slew limit) and clock leaves longer (11 clock pins over 60 ps).
+* Run 23 (`make eco-slew` at `7a7aabb`) added slew buffers, clock-leaf
+  copies and hold repair, and let the router repair the violations with
+  the trunks not held. Routing and DRC pass. The rules report rose to 19
+  shapes on four trunks. Sign-off still failed:
+  * hold -2.0 ps on one scan path;
+  * 6 pins over the slew limit (403 ps);
+  * 10 clock pins at up to 63.8 ps at TT.
+* Run 24 (`make eco-touchup`), the same repair once more on run 23's
+  extraction, is described with its result in the run record.
+
+`FINAL_STAGE` stays at the repair ECO. The open causes for a next attempt:
+
+* hold the wiring of other nets as FIXED routed wiring, not as special
+  nets, so that the router checks spacing against it;
+* keep clock leaves out of the neighbours that the trunk ECO unroutes;
+* place slew buffers along long wires.
 
 Run 20's own `signoff-checks` step did not run to its end. A `make
 rules-report THREADS=4` started by hand in the same build folder while it
@@ -163,7 +188,8 @@ Only SIGNOFF PASS from `signoff run signoff/mre.toml` signs the block off.
 | `make eco` | the flavour-swap ECO of runs 14 and 17 on the routed database with its extracted parasitics, then fill, parasitics and GDS again under `build/mre/eco`; outside the sign-off path |
 | `make eco-leaves` | the leaf ECO on the routed database (clock leaves, skew trim, hold, slew, trunk guides on M6 and M7, a full detailed route, then extraction and flavour swaps in sessions of their own) under `build/mre/eco_leaves` |
 | `make eco-repair` | the repair ECO on the leaf ECO's extraction (slew buffers, clock-gate copies, hold; the changed nets routed again) and its final views under `build/mre/eco_repair` |
-| `make eco-trunks` | the trunk ECO of run 21 on the repair ECO's final database, under `build/mre/eco_trunks`; not adopted and outside the sign-off path: it stops in its second pass (DRT-0218) |
+| `make eco-trunks` | the trunk ECO of run 22 on the repair ECO's final database (failing trunks routed again in rounds, one OpenROAD session each, then the unrouted signal nets), under `build/mre/eco_trunks`; outside the sign-off path |
+| `make eco-slew`, `make eco-touchup` | slew, clock-leaf and hold repair after the trunk ECO (runs 23 and 24), under `build/mre/eco_slew` and `build/mre/eco_touchup`; outside the sign-off path |
 | `make views` | the hand-off views from the final database (`build/mre/eco_repair`): GDS, netlists with and without supplies, SDC per mode, SPEF, LEF abstract with the reserved tracks open, Liberty at SS, TT and FF |
 | `make signoff-checks` | the own checks on the final layout (skew and clock slew, Vt mix, rules report, four-state and scan-shift simulations, the views check) and their self-tests |
 | `make signoff FINAL_STAGE=` | sign-off and the own checks on the final views as they stand, with no stage rebuilt |
