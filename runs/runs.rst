@@ -36,6 +36,7 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 21     ECO trials on 20    42fd763      --        --         --        --        --     --         --          `trunk_eco`_
 22     ECO on 20           89aa2a8      +9.7      0          +3.4      --        35     --         --          `trunk_eco`_
 23     ECO on 22           7a7aabb      +8.3      0          -2.0      --        0      48,673     7,188       `trunk_eco`_
+24     ECO on 23           bb4e7ca      +8.4      0          +5.7      --        0      48,685     7,189       `trunk_eco`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -70,7 +71,8 @@ timing figures, and it is not adopted (run record "Trunk ECO trials").
 Run 22 is the trunk ECO in rounds on run 20's final database, judged by a
 sign-off run that was not recorded; its DRC figure is the kit deck's
 markers (35), beside 180 of the router's rules. Run 23 is the slew ECO on
-run 22, judged the same way. Neither is adopted (run record "Trunk ECO
+run 22 and run 24 the touch-up ECO on run 23, each judged the same way; run
+24 fails only clock-pin slew on 10 registers. None is adopted (run record "Trunk ECO
 trials", sections 4 to 7).
 From run 14 on, cells are standard cells without tap, fill or decap
 in the final database, and area is sign-off's cell area.

@@ -232,7 +232,37 @@ mostly as M5 jogs of 0.3 to 1.5 um. Padding and reserved tracks stay clean.
 7 Run 24: touch-up ECO on run 23
 --------------------------------
 
-RUN24
+The touch-up ECO (``make -o eco-slew -o eco-trunks -o eco-repair THREADS=8
+eco-touchup`` at ``bb4e7ca``) runs the slew ECO's script once more on run
+23's final views and extraction. Its slew buffers go halfway between driver
+and load. It added 11 buffers, on the nets that run 23's buffers drive
+(287 to 403 ps), and no clock-leaf copy. That repair keeps the group of
+registers nearest the driver on it, and the slow position leaves of
+contexts 9 and 10 are each one group. Hold repair took hold from -2.0 ps
+to +5.7 ps on the estimate. The router needed four iterations (612, 24,
+4, 0 violations). The flavour-swap step read setup +8.4 ps and hold
++5.7 ps on the new extraction and swapped nothing. The stage took 38
+minutes.
+
+``signoff run signoff/mre.toml -D final=build/mre/eco_touchup`` (by hand,
+not recorded) ended SIGNOFF FAIL with 27 checks passing, one failing:
+
+* passing: setup +8.4 ps at SS and hold +5.7 ps at FF; slew, routing and
+  the kit's DRC (0 markers); 48,685 cells, 7,189 um2;
+* failing, clocks: 10 register clock pins over 60 ps at TT, worst
+  63.7 ps at ``u_contexts.g_context[9].port[2]/CLK``. These are the
+  registers of the position leaves of contexts 9 and 10, which the trunk
+  ECO's fill routed again.
+
+``make check-skew`` on the same views reads:
+
+* clk skew 56.6 ps at SS, 47.6 at TT, 44.0 at FF; list banks 2.7 ps;
+* clock-pin slew at SS up to 66.2 ps, over the limit.
+
+``make rules-report`` on the same views (``runs/rules_report_run24.txt``)
+finds the same 19 trunk shapes as run 23, with padding and reserved tracks clean. Run 24 misses only
+clock-pin slew on 10 registers, and the rules report keeps 19
+exceptions, so it would not release the block either.
 
 8 Outcome
 ---------

@@ -132,8 +132,12 @@ their own, outside the sign-off path (run record "Trunk ECO trials"):
   * hold -2.0 ps on one scan path;
   * 6 pins over the slew limit (403 ps);
   * 10 clock pins at up to 63.8 ps at TT.
-* Run 24 (`make eco-touchup`), the same repair once more on run 23's
-  extraction, is described with its result in the run record.
+* Run 24 (`make eco-touchup` at `bb4e7ca`): the same repair once more on
+  run 23's extraction, with slew buffers halfway along the wire. Sign-off
+  then failed only clock-pin slew: 10 registers of two position leaves
+  that the fill had routed again, 63.7 ps at TT against 60. Setup was
+  +8.4 ps and hold +5.7 ps, with routing, DRC and slew clean. The rules
+  report kept 19 trunk shapes.
 
 `FINAL_STAGE` stays at the repair ECO. The open causes for a next attempt:
 
