@@ -58,7 +58,7 @@ runs, section 1).
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | run 20 sign-off |
 | Static IR drop per rail | at most 3% | 2.0% (14.0 mV), fed at the M9 pins; an estimate, since the SRAM power is estimated | run 20 sign-off |
 | DRC and LVS | no class of error beyond a stock block's | passes; the router left no violation | run 20 sign-off |
-| Manufacturability rules report | no exception | 260 clock-trunk shapes below M6 beyond pin access on 372 trunk nets (run 19: 1,234); padding and reserved tracks clean (`runs/rules_report_run20.txt`, written by `make rules-report`). Outside the sign-off path, run 22's trunk ECO reached 0 and run 23's repairs of it 19, neither signed off (Status) | run 20, `make rules-report` |
+| Manufacturability rules report | no exception | 260 clock-trunk shapes below M6 beyond pin access on 372 trunk nets (run 19: 1,234); padding and reserved tracks clean (`runs/rules_report_run20.txt`, written by `make rules-report`). Outside the sign-off path, run 22's trunk ECO reached 0 and the repairs of it in runs 23 and 24 came back to 19, none signed off (Status) | run 20, `make rules-report` |
 | Global route | no overflow | 0 | run 14 |
 | Power at the workload | (reported) | 103.2 mW at TT (an estimate: the SRAM power is estimated) | run 20 sign-off |
 
