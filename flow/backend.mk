@@ -126,6 +126,19 @@ SLEW_ECO_PLACE       = driver
 # (run 23); here a buffer for few loads goes halfway to them.
 TOUCHUP_ECO_BUILD    = $(BUILD)/eco_touchup
 
+# Closing ECO (flow/eco_close.tcl) on the touch-up ECO's final views: the
+# driver of a clock leaf with a register clock pin over REPAIR_CLOCK_SLEW
+# moves to within CLOSE_LEAF_REACH um of its registers' centre (run 24:
+# 63.7 ps at TT, drivers 42 and 49 um away); the trunks with a shape below
+# M6 outside pin access are routed again with every other clock net held as
+# FIXED wiring and M5 blocked along their guides grown by CLOSE_CORRIDOR um,
+# except in their windows of pin access and within CLOSE_HOLE um of the
+# shapes already on M5 (less than a wire and its spacing, 0.024 um each).
+CLOSE_ECO_BUILD      = $(BUILD)/eco_close
+CLOSE_LEAF_REACH     = 15
+CLOSE_CORRIDOR       = 2.0
+CLOSE_HOLE           = 0.048
+
 # Sign-off and the own checks read the final views of FINAL_STAGE: the repair
 # ECO (eco-repair) after the leaf ECO, which runs 19 and 20 signed, or the
 # flavour-swap ECO (eco) that runs 14 and 17 signed. The trunk, slew and
@@ -144,10 +157,10 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
   CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_SLEW_TARGET ECO_WIRE_SCALE ECO_HOLD_MARGIN ECO_SKEW_TARGET \
   REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE TRUNK_ECO_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK TRUNK_ECO_ROUNDS \
-  SLEW_ECO_HOLD_TRUNKS SLEW_ECO_PLACE
+  SLEW_ECO_HOLD_TRUNKS SLEW_ECO_PLACE CLOSE_LEAF_REACH CLOSE_CORRIDOR CLOSE_HOLE
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
-.PHONY: cts route finish eco eco-leaves eco-repair eco-trunks eco-slew eco-touchup check-skew check-vt rules-report checks-selftest
+.PHONY: cts route finish eco eco-leaves eco-repair eco-trunks eco-slew eco-touchup eco-close check-skew check-vt rules-report checks-selftest
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -299,6 +312,26 @@ eco-touchup: eco-slew
 	  --outputs $(TOUCHUP_ECO_BUILD)/6_final.odb $(TOUCHUP_ECO_BUILD)/6_final.def $(TOUCHUP_ECO_BUILD)/6_final.v $(TOUCHUP_ECO_BUILD)/6_final.spef \
 	    $(TOUCHUP_ECO_BUILD)/6_final.gds -- \
 	  env BUILD=$(TOUCHUP_ECO_BUILD) $(OPENROAD) -log $(TOUCHUP_ECO_BUILD)/logs/6_final.log flow/finish.tcl
+
+# The closing ECO moves slow clock leaves' drivers and routes the trunks that
+# still leave M6 and M7 again (flow/eco_close.tcl); then extraction and
+# flavour swaps as above.
+eco-close: eco-touchup
+	@mkdir -p $(CLOSE_ECO_BUILD)/logs
+	$(STAMP) eco_close --inputs $(TOUCHUP_ECO_BUILD)/6_final.odb $(TOUCHUP_ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_close.tcl \
+	    flow/eco_swaps.tcl flow/trunk_guides.tcl flow/corners.tcl flow/padding.tcl \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN REPAIR_CLOCK_SLEW CLOSE_LEAF_REACH CLOSE_CORRIDOR CLOSE_HOLE \
+	    PIN_ACCESS_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK \
+	    CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
+	  --outputs $(CLOSE_ECO_BUILD)/5_route.odb -- \
+	  sh -c 'env ECO_SOURCE=$(TOUCHUP_ECO_BUILD) BUILD=$(CLOSE_ECO_BUILD) $(OPENROAD) -log $(CLOSE_ECO_BUILD)/logs/5_route.log flow/eco_close.tcl \
+	    && env SWAP_STEP=pick BUILD=$(CLOSE_ECO_BUILD) $(OPENROAD) -log $(CLOSE_ECO_BUILD)/logs/5_swaps.log flow/eco_swaps.tcl \
+	    && env SWAP_STEP=apply BUILD=$(CLOSE_ECO_BUILD) $(OPENROAD) -log $(CLOSE_ECO_BUILD)/logs/5_apply.log flow/eco_swaps.tcl'
+	BUILD=$(CLOSE_ECO_BUILD) $(STAMP) finish --inputs $(CLOSE_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
+	  --vars PLATFORM THREADS FILL_CELLS \
+	  --outputs $(CLOSE_ECO_BUILD)/6_final.odb $(CLOSE_ECO_BUILD)/6_final.def $(CLOSE_ECO_BUILD)/6_final.v $(CLOSE_ECO_BUILD)/6_final.spef \
+	    $(CLOSE_ECO_BUILD)/6_final.gds -- \
+	  env BUILD=$(CLOSE_ECO_BUILD) $(OPENROAD) -log $(CLOSE_ECO_BUILD)/logs/6_final.log flow/finish.tcl
 
 # ---------------------------------------------------------------------------
 # Layout checks
