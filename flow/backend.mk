@@ -133,11 +133,12 @@ TOUCHUP_ECO_BUILD    = $(BUILD)/eco_touchup
 # M6 outside pin access are routed again with every other clock net held as
 # FIXED wiring and M5 blocked along their guides grown by CLOSE_CORRIDOR um,
 # except in their windows of pin access and within CLOSE_HOLE um of the
-# shapes already on M5 (less than a wire and its spacing, 0.024 um each).
+# shapes already on M5 (the spacing table's 0.072 um from a wide shape, and
+# no room for a wire of 0.024 um with its spacings).
 CLOSE_ECO_BUILD      = $(BUILD)/eco_close
 CLOSE_LEAF_REACH     = 15
-CLOSE_CORRIDOR       = 2.0
-CLOSE_HOLE           = 0.048
+CLOSE_CORRIDOR       = 1.0
+CLOSE_HOLE           = 0.096
 
 # Sign-off and the own checks read the final views of FINAL_STAGE: the repair
 # ECO (eco-repair) after the leaf ECO, which runs 19 and 20 signed, or the

@@ -33,10 +33,14 @@
 #      them;
 #   4. blocks the layer below MIN_TRUNK_LAYER (M5) along the targets'
 #      guides, grown by CLOSE_CORRIDOR um, except in the targets' windows of
-#      pin access and around every shape already on that layer (grown by
-#      CLOSE_HOLE um, less than a second wire and its spacing need), so
-#      that a target cannot step down to M5 while no routed net meets a
-#      blockage;
+#      pin access and around every shape already on that layer, grown by
+#      CLOSE_HOLE um, so that a target cannot step down to M5 while no
+#      routed net meets a blockage. A blockage is a wide shape, which the
+#      kit's M5 spacing table keeps 0.072 um from any other (a first trial
+#      with holes grown by 0.048 um stopped at 73,873 violations in the
+#      router's first iteration); a hole grown by 0.096 um keeps that
+#      spacing and leaves no room for a target's wire beside the shape
+#      (0.024 um spacing, 0.024 um wire, 0.072 um to the blockage);
 #   5. routes, removes the blockages, gives every held net its own wire
 #      back, fails if a held net's wire changed, and writes the routed
 #      database before any extraction; flow/eco_swaps.tcl then extracts,
@@ -222,43 +226,97 @@ proc boxes_meet {a b} {
   return [expr {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2}]
 }
 
-# Parts of box that no cutter covers, slab by slab in y
-proc box_minus {box cutters} {
-  lassign $box bx1 by1 bx2 by2
-  set inside {}
-  set edges [list $by1 $by2]
-  foreach cutter $cutters {
-    if {[boxes_meet $box $cutter]} {
-      lassign $cutter x1 y1 x2 y2
-      lappend inside [list [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}] [expr {min($x2, $bx2)}] [expr {min($y2, $by2)}]]
-      lappend edges [expr {max($y1, $by1)}] [expr {min($y2, $by2)}]
+# Rectangles that cover the union of the boxes in region and none of the
+# boxes in cutters: a sweep in x over the edges of both, each slab's free
+# y intervals, and runs of slabs with the same interval joined into one
+# rectangle (a slab per cutter edge gave 662,475 pieces in a first trial).
+proc intervals_union {spans} {
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span a b
+    if {[llength $merged] > 0 && $a <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $b)}]
+    } else {
+      lappend merged [list $a $b]
     }
   }
-  set edges [lsort -integer -unique $edges]
-  set parts {}
-  for {set i 0} {$i < [llength $edges] - 1} {incr i} {
-    set ya [lindex $edges $i]
-    set yb [lindex $edges [expr {$i + 1}]]
-    set spans {}
-    foreach cutter $inside {
-      lassign $cutter x1 y1 x2 y2
-      if {$y1 < $yb && $y2 > $ya} {
-        lappend spans [list $x1 $x2]
+  return $merged
+}
+proc region_minus {region cutters} {
+  set events {}
+  foreach box $region {
+    lappend events [list [lindex $box 0] 1 r $box] [list [lindex $box 2] 0 r $box]
+  }
+  foreach box $cutters {
+    lappend events [list [lindex $box 0] 1 c $box] [list [lindex $box 2] 0 c $box]
+  }
+  set events [lsort -integer -index 0 $events]
+  set active_r [dict create]
+  set active_c [dict create]
+  set open [dict create]
+  set done {}
+  set count [llength $events]
+  set i 0
+  while {$i < $count} {
+    set x [lindex $events $i 0]
+    while {$i < $count && [lindex $events $i 0] == $x} {
+      lassign [lindex $events $i] ex add kind box
+      if {$kind eq "r"} {
+        if {$add} { dict incr active_r $box } else { dict incr active_r $box -1; if {[dict get $active_r $box] == 0} { dict unset active_r $box } }
+      } else {
+        if {$add} { dict incr active_c $box } else { dict incr active_c $box -1; if {[dict get $active_c $box] == 0} { dict unset active_c $box } }
+      }
+      incr i
+    }
+    # the slab from x to the next event
+    set free {}
+    if {$i < $count} {
+      set spans {}
+      foreach box [dict keys $active_r] {
+        lappend spans [list [lindex $box 1] [lindex $box 3]]
+      }
+      set cuts {}
+      foreach box [dict keys $active_c] {
+        lappend cuts [list [lindex $box 1] [lindex $box 3]]
+      }
+      set cuts [intervals_union $cuts]
+      foreach span [intervals_union $spans] {
+        set y [lindex $span 0]
+        set top [lindex $span 1]
+        foreach cut $cuts {
+          lassign $cut c1 c2
+          if {$c2 <= $y || $c1 >= $top} {
+            continue
+          }
+          if {$c1 > $y} {
+            lappend free "$y [expr {min($c1, $top)}]"
+          }
+          set y [expr {max($y, $c2)}]
+        }
+        if {$y < $top} {
+          lappend free "$y $top"
+        }
       }
     }
-    set x $bx1
-    foreach span [lsort -integer -index 0 $spans] {
-      lassign $span x1 x2
-      if {$x1 > $x} {
-        lappend parts [list $x $ya $x1 $yb]
-      }
-      set x [expr {max($x, $x2)}]
+    # close the rectangles whose interval does not go on into this slab
+    set going [dict create]
+    foreach interval $free {
+      dict set going $interval 1
     }
-    if {$x < $bx2} {
-      lappend parts [list $x $ya $bx2 $yb]
+    dict for {interval start} $open {
+      if {![dict exists $going $interval]} {
+        lassign $interval y1 y2
+        lappend done [list $start $y1 $x $y2]
+        dict unset open $interval
+      }
+    }
+    foreach interval $free {
+      if {![dict exists $open $interval]} {
+        dict set open $interval $x
+      }
     }
   }
-  return $parts
+  return $done
 }
 
 # --- 1. Clock leaves -----------------------------------------------------------------
@@ -524,20 +582,22 @@ foreach net $targets {
     incr windows
   }
 }
-set blockages {}
+set near [dict create]
 foreach box $corridor {
   lassign $box x1 y1 x2 y2
-  set near {}
   for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
     for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
       if {[dict exists $cutters "$bx $by"]} {
-        lappend near {*}[dict get $cutters "$bx $by"]
+        foreach cutter [dict get $cutters "$bx $by"] {
+          dict set near $cutter 1
+        }
       }
     }
   }
-  foreach part [box_minus $box [lsort -unique $near]] {
-    lappend blockages [odb::dbObstruction_create $block $step_layer {*}$part]
-  }
+}
+set blockages {}
+foreach part [region_minus $corridor [dict keys $near]] {
+  lappend blockages [odb::dbObstruction_create $block $step_layer {*}$part]
 }
 puts "CLOSE-ECO: [llength $blockages] blockages on $step_name along [llength $corridor] guides of the targets,\
       outside $windows windows of pin access and $holes shapes on $step_name"
