@@ -131,14 +131,16 @@ TOUCHUP_ECO_BUILD    = $(BUILD)/eco_touchup
 # moves to within CLOSE_LEAF_REACH um of its registers' centre (run 24:
 # 63.7 ps at TT, drivers 42 and 49 um away); the trunks with a shape below
 # M6 outside pin access are routed again with every other clock net held as
-# FIXED wiring and M5 blocked along their guides grown by CLOSE_CORRIDOR um,
-# except in their windows of pin access and within CLOSE_HOLE um of the
-# shapes already on M5 (the spacing table's 0.072 um from a wide shape, and
-# no room for a wire of 0.024 um with its spacings).
+# FIXED wiring and M5 blocked along their guides grown by CLOSE_CORRIDOR um:
+# strips of a wire's width on the free M5 tracks, outside their windows of
+# pin access, ending CLOSE_END_GAP um before a wire on the same track (the
+# end-to-end spacing is 0.04 um) and CLOSE_WIDE_GAP um from a wider shape
+# (the spacing table's 0.072 um).
 CLOSE_ECO_BUILD      = $(BUILD)/eco_close
 CLOSE_LEAF_REACH     = 15
 CLOSE_CORRIDOR       = 1.0
-CLOSE_HOLE           = 0.096
+CLOSE_END_GAP        = 0.048
+CLOSE_WIDE_GAP       = 0.072
 
 # Sign-off and the own checks read the final views of FINAL_STAGE: the repair
 # ECO (eco-repair) after the leaf ECO, which runs 19 and 20 signed, or the
@@ -158,7 +160,7 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
   CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_SLEW_TARGET ECO_WIRE_SCALE ECO_HOLD_MARGIN ECO_SKEW_TARGET \
   REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE TRUNK_ECO_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK TRUNK_ECO_ROUNDS \
-  SLEW_ECO_HOLD_TRUNKS SLEW_ECO_PLACE CLOSE_LEAF_REACH CLOSE_CORRIDOR CLOSE_HOLE
+  SLEW_ECO_HOLD_TRUNKS SLEW_ECO_PLACE CLOSE_LEAF_REACH CLOSE_CORRIDOR CLOSE_END_GAP CLOSE_WIDE_GAP
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
 .PHONY: cts route finish eco eco-leaves eco-repair eco-trunks eco-slew eco-touchup eco-close check-skew check-vt rules-report checks-selftest
@@ -321,7 +323,7 @@ eco-close: eco-touchup
 	@mkdir -p $(CLOSE_ECO_BUILD)/logs
 	$(STAMP) eco_close --inputs $(TOUCHUP_ECO_BUILD)/6_final.odb $(TOUCHUP_ECO_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_close.tcl \
 	    flow/eco_swaps.tcl flow/trunk_guides.tcl flow/corners.tcl flow/padding.tcl \
-	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN REPAIR_CLOCK_SLEW CLOSE_LEAF_REACH CLOSE_CORRIDOR CLOSE_HOLE \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN REPAIR_CLOCK_SLEW CLOSE_LEAF_REACH CLOSE_CORRIDOR CLOSE_END_GAP CLOSE_WIDE_GAP \
 	    PIN_ACCESS_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK \
 	    CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
 	  --outputs $(CLOSE_ECO_BUILD)/5_route.odb -- \

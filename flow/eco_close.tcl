@@ -33,14 +33,9 @@
 #      them;
 #   4. blocks the layer below MIN_TRUNK_LAYER (M5) along the targets'
 #      guides, grown by CLOSE_CORRIDOR um, except in the targets' windows of
-#      pin access and around every shape already on that layer, grown by
-#      CLOSE_HOLE um, so that a target cannot step down to M5 while no
-#      routed net meets a blockage. A blockage is a wide shape, which the
-#      kit's M5 spacing table keeps 0.072 um from any other (a first trial
-#      with holes grown by 0.048 um stopped at 73,873 violations in the
-#      router's first iteration); a hole grown by 0.096 um keeps that
-#      spacing and leaves no room for a target's wire beside the shape
-#      (0.024 um spacing, 0.024 um wire, 0.072 um to the blockage);
+#      pin access, with strips of a wire's width on its free tracks (section
+#      4 below), so that a target cannot step down to M5 while no routed net
+#      meets a blockage;
 #   5. routes, removes the blockages, gives every held net its own wire
 #      back, fails if a held net's wire changed, and writes the routed
 #      database before any extraction; flow/eco_swaps.tcl then extracts,
@@ -548,9 +543,21 @@ foreach net [$block getNets] {
 puts "CLOSE-ECO: [dict size $held] clock nets held as FIXED wiring"
 
 # --- 4. The step layer blocked along the targets --------------------------------------
+#
+# The blockages are strips of a wire's width on the step layer's tracks.
+# Wide blockages kept clear of every shape by the spacing table's 0.072 um
+# (run 25, first form of this stage) left free the tracks between two
+# routed wires a pitch away on each side, and two targets took their M5
+# jogs there again. A strip is a narrow shape, kept 0.024 um from a wire on
+# the next track like any wire, so every free track is blocked; it ends
+# CLOSE_END_GAP um before a shape on its own track, and CLOSE_WIDE_GAP um
+# from a wider shape or one off the tracks.
 
 set step_name [$step_layer getName]
-set hole [expr {round($::env(CLOSE_HOLE) * $dbu)}]
+set end_gap  [expr {round($::env(CLOSE_END_GAP) * $dbu)}]
+set wide_gap [expr {round($::env(CLOSE_WIDE_GAP) * $dbu)}]
+set wire_width [$step_layer getWidth]
+set half [expr {$wire_width / 2}]
 set bin  [expr {5 * $dbu}]
 set cutters [dict create]
 proc add_cutter {box} {
@@ -561,7 +568,13 @@ proc add_cutter {box} {
     }
   }
 }
-set holes 0
+set grid [$block findTrackGrid $step_layer]
+set tracks [lsort -integer -unique [$grid getGridX]]
+set on_track [dict create]
+foreach x $tracks {
+  dict set on_track $x 1
+}
+set shapes_seen 0
 foreach net [$block getNets] {
   if {[dict exists $target_set $net]} {
     continue
@@ -569,9 +582,15 @@ foreach net [$block getNets] {
   set shapes [expr {[$net isSpecial] ? [special_shapes $net] : [wire_shapes $net]}]
   foreach shape $shapes {
     lassign $shape layer x1 y1 x2 y2
-    if {$layer eq $step_name} {
-      add_cutter [list [expr {$x1 - $hole}] [expr {$y1 - $hole}] [expr {$x2 + $hole}] [expr {$y2 + $hole}]]
-      incr holes
+    if {$layer ne $step_name} {
+      continue
+    }
+    incr shapes_seen
+    set centre [expr {($x1 + $x2) / 2}]
+    if {$x2 - $x1 <= $wire_width && [dict exists $on_track $centre]} {
+      add_cutter [list $x1 [expr {$y1 - $end_gap}] $x2 [expr {$y2 + $end_gap}]]
+    } else {
+      add_cutter [list [expr {$x1 - $wide_gap}] [expr {$y1 - $wide_gap}] [expr {$x2 + $wide_gap}] [expr {$y2 + $wide_gap}]]
     }
   }
 }
@@ -582,9 +601,18 @@ foreach net $targets {
     incr windows
   }
 }
+set strips {}
 set near [dict create]
 foreach box $corridor {
   lassign $box x1 y1 x2 y2
+  set first [lsearch -integer -bisect $tracks [expr {$x1 + $half}]]
+  if {$first < 0 || [lindex $tracks $first] < $x1 + $half} {
+    incr first
+  }
+  for {set i $first} {$i < [llength $tracks] && [lindex $tracks $i] + $half <= $x2} {incr i} {
+    set x [lindex $tracks $i]
+    lappend strips [list [expr {$x - $half}] $y1 [expr {$x + $half}] $y2]
+  }
   for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
     for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
       if {[dict exists $cutters "$bx $by"]} {
@@ -596,11 +624,14 @@ foreach box $corridor {
   }
 }
 set blockages {}
-foreach part [region_minus $corridor [dict keys $near]] {
-  lappend blockages [odb::dbObstruction_create $block $step_layer {*}$part]
+foreach part [region_minus $strips [dict keys $near]] {
+  lassign $part x1 y1 x2 y2
+  if {$x2 - $x1 == $wire_width} {
+    lappend blockages [odb::dbObstruction_create $block $step_layer {*}$part]
+  }
 }
-puts "CLOSE-ECO: [llength $blockages] blockages on $step_name along [llength $corridor] guides of the targets,\
-      outside $windows windows of pin access and $holes shapes on $step_name"
+puts "CLOSE-ECO: [llength $blockages] strips on the $step_name tracks along [llength $corridor] guides\
+      of the targets, outside $windows windows of pin access and clear of $shapes_seen shapes on $step_name"
 
 # --- 5. Route, release, write ---------------------------------------------------------
 
