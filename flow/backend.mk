@@ -142,15 +142,14 @@ CLOSE_CORRIDOR       = 1.0
 CLOSE_END_GAP        = 0.048
 CLOSE_WIDE_GAP       = 0.072
 
-# Sign-off and the own checks read the final views of FINAL_STAGE: the repair
-# ECO (eco-repair) after the leaf ECO, which runs 19 and 20 signed, or the
-# flavour-swap ECO (eco) that runs 14 and 17 signed. The trunk, slew and
-# touch-up ECOs (runs 22 to 24) follow the repair ECO but are not on the
-# sign-off path: run 22 cleared the trunk rule and broke spacing, slew and
-# clock-pin slew, and runs 23 and 24 repaired most of that but not all
-# (run record "Trunk ECO trials", sections 4 to 7).
-FINAL_STAGE          = eco-repair
-FINAL_BUILD          = $(REPAIR_ECO_BUILD)
+# Sign-off and the own checks read the final views of FINAL_STAGE: the
+# closing ECO (eco-close), which follows the repair, trunk, slew and touch-up
+# ECOs (run record "Closing ECO"). Run 20 signed the repair ECO (eco-repair)
+# with 260 clock-trunk shapes below M6; run 22's trunk ECO cleared them and
+# broke spacing, slew and clock-pin slew, and runs 23 and 24 repaired most
+# of that but not all (run record "Trunk ECO trials", sections 4 to 7).
+FINAL_STAGE          = eco-close
+FINAL_BUILD          = $(CLOSE_ECO_BUILD)
 
 SDC_SHIFT ?= constraints/mre_shift.sdc
 

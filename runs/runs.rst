@@ -37,6 +37,8 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 22     ECO on 20           89aa2a8      +9.7      0          +3.4      --        35     --         --          `trunk_eco`_
 23     ECO on 22           7a7aabb      +8.3      0          -2.0      --        0      48,673     7,188       `trunk_eco`_
 24     ECO on 23           bb4e7ca      +8.4      0          +5.7      --        0      48,685     7,189       `trunk_eco`_
+25     ECO on 24           d798733      +9.9      0          +4.9      --        0      48,685     7,189       `close_eco`_
+26     ECO on 24           38b70b8      +8.9      0          +6.3      --        0      48,685     7,189       `close_eco`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -73,7 +75,10 @@ sign-off run that was not recorded; its DRC figure is the kit deck's
 markers (35), beside 180 of the router's rules. Run 23 is the slew ECO on
 run 22 and run 24 the touch-up ECO on run 23, each judged the same way; run
 24 fails only clock-pin slew on 10 registers. None is adopted (run record "Trunk ECO
-trials", sections 4 to 7).
+trials", sections 4 to 7). Runs 25 and 26 are the closing ECO on run 24's
+final views, each judged by a sign-off run that was not recorded, with
+SIGNOFF PASS; run 25 left 6 trunk shapes below M6, run 26 none, and run 26
+is adopted (run record "Closing ECO").
 From run 14 on, cells are standard cells without tap, fill or decap
 in the final database, and area is sign-off's cell area.
 
@@ -102,3 +107,4 @@ standard cells and 12,640 um2 of macros in a core of 215.460 x 153.630 um.
 .. _eco_closure: eco_closure.rst
 .. _leaf_eco: leaf_eco.rst
 .. _trunk_eco: trunk_eco.rst
+.. _close_eco: close_eco.rst
