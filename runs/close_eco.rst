@@ -109,6 +109,25 @@ spread of 2.7 ps at SS.
 ----------------------
 
 With run 26 signed off and its rules report clean, ``FINAL_STAGE`` became
-the closing ECO. Run 27 is the release run of release 1.0: ``make
-signoff`` and the release bars, from a clean checkout of the release
-commit. The README gives its commands, figures and verdict.
+the closing ECO at commit ``fb60dc6``, release 1.0. Run 27 ran from a
+clean checkout of that commit, with the build folder of runs 20 to 26
+linked in as ``build/``:
+
+* ``make -o eco-touchup -o eco-slew -o eco-trunks -o eco-repair -o
+  eco-leaves -o eco -o finish -o route -o cts THREADS=8 eco-close`` ran the
+  closing ECO again (its stamp held run 26's other build folder) in 1,527 s
+  and its final views in 91 s. The router's counts were run 26's (877,
+  854, 853, 21, 1, 1, 0), and its final DEF equals run 26's line for line.
+* ``make THREADS=8 FINAL_STAGE= SIGNOFF_FLAGS=--record signoff`` ended
+  SIGNOFF PASS ("27 passed; not applicable: lock, frozen, antenna,
+  rebuilt, levels, faults, record"), and every own check passed, the views
+  and their check included. It took 3,930 s with the first command. Its
+  figures equal run 26's but for the simulation time.
+* ``signoff run signoff/mre.toml -D final=build/mre/eco_close --release -j
+  8 --out build/signoff/release``, run beside the own checks, ended
+  SIGNOFF PASS ("28 passed; not applicable: lock, frozen, antenna,
+  rebuilt, levels, faults") with the release bars applied.
+* ``make rules-report`` within the own checks found no exception: no
+  clock-trunk shape below M6 beyond pin access on 372 trunk nets, no cell
+  of 12,254 without padding, no shape on 1,464 reserved tracks
+  (``runs/rules_report_release.txt``).

@@ -39,6 +39,7 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 24     ECO on 23           bb4e7ca      +8.4      0          +5.7      --        0      48,685     7,189       `trunk_eco`_
 25     ECO on 24           d798733      +9.9      0          +4.9      --        0      48,685     7,189       `close_eco`_
 26     ECO on 24           38b70b8      +8.9      0          +6.3      --        0      48,685     7,189       `close_eco`_
+27     GDS, sign-off       fb60dc6      +8.9      0          +6.3      --        0      48,685     7,189       `close_eco`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -78,7 +79,9 @@ run 22 and run 24 the touch-up ECO on run 23, each judged the same way; run
 trials", sections 4 to 7). Runs 25 and 26 are the closing ECO on run 24's
 final views, each judged by a sign-off run that was not recorded, with
 SIGNOFF PASS; run 25 left 6 trunk shapes below M6, run 26 none, and run 26
-is adopted (run record "Closing ECO").
+is adopted (run record "Closing ECO"). Run 27 is the release run of release
+1.0, ``make signoff`` with the closing ECO run again from a clean checkout
+of ``fb60dc6``, and the release bars; both end SIGNOFF PASS.
 From run 14 on, cells are standard cells without tap, fill or decap
 in the final database, and area is sign-off's cell area.
 

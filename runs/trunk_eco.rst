@@ -291,3 +291,9 @@ against pin access), ``flow/handoff_views.tcl`` (reading a wire's shapes),
 ``flow/eco_repair.tcl`` (the twin guides, the slew and clock-leaf repair,
 legalization) and ``flow/eco_leaves.tcl``; it was left so, since a shared
 file would change the inputs of the adopted stages and of the check.
+
+The closing ECO that followed run 24 (run record "Closing ECO") took up
+the first cause: it holds the other clock nets as FIXED routed wiring and
+leaves the signal nets free. It met the trunk rule with sign-off passing
+(runs 26 and 27), and the stages of runs 22 to 24 are now on the sign-off
+path ahead of it.
