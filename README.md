@@ -145,10 +145,14 @@ Weaknesses and what was not done:
   trunk ECO at `89aa2a8`, the slew ECO at `7a7aabb`, the touch-up ECO at
   `bb4e7ca`; run 27 ran only the closing ECO, sign-off and the own checks.
   The slew ECO's script changed after it ran: new cells skip names that
-  are already taken, and a slew buffer can go halfway to its loads. A
-  rebuild from an empty build folder at the release commit would run that
-  stage with the new script. It was not run, so that it gives the same
-  database is not shown.
+  are already taken, and a slew buffer can go halfway to its loads. That
+  stage was therefore run again at the release commit, in a folder of its
+  own, on the trunk ECO's stored views (`make BUILD=... -o eco-trunks
+  THREADS=8 eco-slew`, 1,516 s). Its final DEF and SPEF equal the stored
+  ones line for line, but for the SPEF's date. The other stages' scripts
+  changed after their runs only in comments, or, for the finish stage, in
+  the GDS stream alone. A rebuild from an empty build folder was not run,
+  so it is not shown that it gives the same database.
 * In that build folder, the stamps of the stages from the floorplan to the
   clock tree hold a thread count of 4 (the release used 8). A `make
   rules-report THREADS=4`, started by hand in the folder while run 20's own
