@@ -142,6 +142,26 @@ CLOSE_CORRIDOR       = 1.0
 CLOSE_END_GAP        = 0.048
 CLOSE_WIDE_GAP       = 0.072
 
+# Clock rules in their own stages (flow/tree.tcl, flow/groute.tcl,
+# flow/droute.tcl, flow/eco_timing.tcl), built under NEXT_BUILD. The tree
+# stage groups a leaf's registers within CTS_LEAF_REACH um, gives each other
+# group a copy of the driver, moves a driver farther than CTS_DRIVER_REACH um
+# from its group's centre, halves a leaf over CTS_LEAF_SPAN um or
+# CTS_LEAF_SLEW (ps, SS, placement estimates) in up to CTS_LEAF_ROUNDS rounds, and fails over the
+# budgets CTS_LEAF_SLEW, CTS_SKEW_BUDGET and CTS_BANK_BUDGET. The route
+# stage routes the trunks alone with M1 to M5 blocked outside pin access,
+# then the clock leaves, then the signals around the held clock nets. One
+# ECO then repairs slew, clock leaves and hold on the extraction.
+NEXT_BUILD           = $(BUILD)/next
+CTS_LEAF_REACH       = 20
+CTS_DRIVER_REACH     = 15
+CTS_LEAF_SPAN        = 40
+CTS_LEAF_SLEW        = 37
+CTS_LEAF_ROUNDS      = 3
+CTS_SKEW_BUDGET      = 70
+CTS_BANK_BUDGET      = 15
+GROUTE_SLEW_MARGIN   = 30
+
 # Sign-off and the own checks read the final views of FINAL_STAGE: the
 # closing ECO (eco-close), which follows the repair, trunk, slew and touch-up
 # ECOs (run record "Closing ECO"). Run 20 signed the repair ECO (eco-repair)
@@ -159,10 +179,11 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_THREADS DETAILED_ROUTE_ITERATIONS FILL_CELLS CLOCK_PORTS SKEW_LIMIT BANK_SPREAD_LIMIT \
   CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_SLEW_TARGET ECO_WIRE_SCALE ECO_HOLD_MARGIN ECO_SKEW_TARGET \
   REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE TRUNK_ECO_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK TRUNK_ECO_ROUNDS \
-  SLEW_ECO_HOLD_TRUNKS SLEW_ECO_PLACE CLOSE_LEAF_REACH CLOSE_CORRIDOR CLOSE_END_GAP CLOSE_WIDE_GAP
+  SLEW_ECO_HOLD_TRUNKS SLEW_ECO_PLACE CLOSE_LEAF_REACH CLOSE_CORRIDOR CLOSE_END_GAP CLOSE_WIDE_GAP \
+  CTS_LEAF_REACH CTS_DRIVER_REACH CTS_LEAF_SPAN CTS_LEAF_SLEW CTS_LEAF_ROUNDS CTS_SKEW_BUDGET CTS_BANK_BUDGET GROUTE_SLEW_MARGIN
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
-.PHONY: cts route finish eco eco-leaves eco-repair eco-trunks eco-slew eco-touchup eco-close check-skew check-vt rules-report checks-selftest
+.PHONY: tree groute droute eco-timing cts route finish eco eco-leaves eco-repair eco-trunks eco-slew eco-touchup eco-close check-skew check-vt rules-report checks-selftest
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -334,6 +355,63 @@ eco-close: eco-touchup
 	  --outputs $(CLOSE_ECO_BUILD)/6_final.odb $(CLOSE_ECO_BUILD)/6_final.def $(CLOSE_ECO_BUILD)/6_final.v $(CLOSE_ECO_BUILD)/6_final.spef \
 	    $(CLOSE_ECO_BUILD)/6_final.gds -- \
 	  env BUILD=$(CLOSE_ECO_BUILD) $(OPENROAD) -log $(CLOSE_ECO_BUILD)/logs/6_final.log flow/finish.tcl
+
+tree: place
+	@mkdir -p $(NEXT_BUILD)/logs
+	BUILD=$(NEXT_BUILD) $(STAMP) tree --inputs $(BUILD)/3_2_place.odb $(SDC_FUNC) flow/tree.tcl flow/clock_rules.tcl flow/corners.tcl \
+	    flow/padding.tcl flow/hold.tcl \
+	  --vars PLATFORM THREADS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_REACH CTS_MACRO_BUFFER \
+	    CTS_MACRO_UPSIZE CTS_SMALL_GATE CTS_SMALL_GATE_SINKS CTS_GATE_LEAF_SINKS CTS_LEAF_GROUP CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_DELAY_ROUNDS CTS_DELAY_STEP CTS_BANK_TOLERANCE CTS_BANK_SIZES \
+	    CTS_LEAF_REACH CTS_DRIVER_REACH CTS_LEAF_SPAN CTS_LEAF_SLEW CTS_LEAF_ROUNDS CTS_SKEW_BUDGET CTS_BANK_BUDGET CLOCK_PORTS \
+	    SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS \
+	  --outputs $(NEXT_BUILD)/4_cts.odb -- \
+	  env BUILD=$(NEXT_BUILD) TREE_INPUT=$(BUILD)/3_2_place.odb $(OPENROAD) -log $(NEXT_BUILD)/logs/4_cts.log flow/tree.tcl
+
+groute: tree
+	BUILD=$(NEXT_BUILD) $(STAMP) groute --inputs $(NEXT_BUILD)/4_cts.odb $(SDC_FUNC) flow/groute.tcl flow/clock_rules.tcl flow/corners.tcl \
+	    flow/padding.tcl flow/hold.tcl \
+	  --vars PLATFORM THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER CLOCK_PORTS \
+	    ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN GROUTE_SLEW_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS \
+	  --outputs $(NEXT_BUILD)/5_1_grt.odb -- \
+	  env BUILD=$(NEXT_BUILD) ROUTE_INPUT=$(NEXT_BUILD)/4_cts.odb $(OPENROAD) -log $(NEXT_BUILD)/logs/5_1_grt.log flow/groute.tcl
+
+# Each step of the detailed route runs in a session of its own.
+droute: groute
+	BUILD=$(NEXT_BUILD) $(STAMP) droute --inputs $(NEXT_BUILD)/5_1_grt.odb flow/droute.tcl flow/clock_rules.tcl \
+	  --vars CLOCK_PORTS MIN_TRUNK_LAYER MAX_TRUNK_LAYER PIN_ACCESS_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK ROUTE_THREADS DETAILED_ROUTE_ITERATIONS \
+	  --outputs $(NEXT_BUILD)/5_route.odb -- \
+	  sh -c 'env BUILD=$(NEXT_BUILD) ROUTE_STEP=trunks ROUTE_INPUT=$(NEXT_BUILD)/5_1_grt.odb ROUTE_OUTPUT=$(NEXT_BUILD)/5_2_trunks.odb \
+	      $(OPENROAD) -log $(NEXT_BUILD)/logs/5_2_trunks.log flow/droute.tcl \
+	    && env BUILD=$(NEXT_BUILD) ROUTE_STEP=leaves ROUTE_INPUT=$(NEXT_BUILD)/5_2_trunks.odb ROUTE_OUTPUT=$(NEXT_BUILD)/5_3_clocks.odb \
+	      $(OPENROAD) -log $(NEXT_BUILD)/logs/5_3_clocks.log flow/droute.tcl \
+	    && env BUILD=$(NEXT_BUILD) ROUTE_STEP=signals ROUTE_INPUT=$(NEXT_BUILD)/5_3_clocks.odb ROUTE_OUTPUT=$(NEXT_BUILD)/5_route.odb \
+	      $(OPENROAD) -log $(NEXT_BUILD)/logs/5_route.log flow/droute.tcl'
+	BUILD=$(NEXT_BUILD) $(STAMP) finish --inputs $(NEXT_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
+	  --vars PLATFORM THREADS FILL_CELLS \
+	  --outputs $(NEXT_BUILD)/6_final.odb $(NEXT_BUILD)/6_final.def $(NEXT_BUILD)/6_final.v $(NEXT_BUILD)/6_final.spef \
+	    $(NEXT_BUILD)/6_final.gds -- \
+	  env BUILD=$(NEXT_BUILD) $(OPENROAD) -log $(NEXT_BUILD)/logs/6_final.log flow/finish.tcl
+
+# The timing ECO repairs slew, clock leaves and hold on the route stage's
+# extraction, routes the changed nets around the held clock nets, then
+# extracts and swaps flavours (flow/eco_swaps.tcl).
+TIMING_ECO_BUILD     = $(NEXT_BUILD)/eco
+eco-timing: droute
+	@mkdir -p $(TIMING_ECO_BUILD)/logs
+	$(STAMP) eco_timing --inputs $(NEXT_BUILD)/6_final.odb $(NEXT_BUILD)/6_final.spef $(SDC_FUNC) flow/eco_timing.tcl \
+	    flow/clock_rules.tcl flow/eco_swaps.tcl flow/corners.tcl flow/padding.tcl flow/hold.tcl \
+	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SETUP_MARGIN REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS \
+	    REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT REPAIR_CLOCK_SLEW CTS_LEAF_REACH CTS_DRIVER_REACH PIN_ACCESS_REACH \
+	    CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS \
+	  --outputs $(TIMING_ECO_BUILD)/5_route.odb -- \
+	  sh -c 'env ECO_SOURCE=$(NEXT_BUILD) BUILD=$(TIMING_ECO_BUILD) $(OPENROAD) -log $(TIMING_ECO_BUILD)/logs/5_route.log flow/eco_timing.tcl \
+	    && env SWAP_STEP=pick BUILD=$(TIMING_ECO_BUILD) $(OPENROAD) -log $(TIMING_ECO_BUILD)/logs/5_swaps.log flow/eco_swaps.tcl \
+	    && env SWAP_STEP=apply BUILD=$(TIMING_ECO_BUILD) $(OPENROAD) -log $(TIMING_ECO_BUILD)/logs/5_apply.log flow/eco_swaps.tcl'
+	BUILD=$(TIMING_ECO_BUILD) $(STAMP) finish --inputs $(TIMING_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
+	  --vars PLATFORM THREADS FILL_CELLS \
+	  --outputs $(TIMING_ECO_BUILD)/6_final.odb $(TIMING_ECO_BUILD)/6_final.def $(TIMING_ECO_BUILD)/6_final.v $(TIMING_ECO_BUILD)/6_final.spef \
+	    $(TIMING_ECO_BUILD)/6_final.gds -- \
+	  env BUILD=$(TIMING_ECO_BUILD) $(OPENROAD) -log $(TIMING_ECO_BUILD)/logs/6_final.log flow/finish.tcl
 
 # ---------------------------------------------------------------------------
 # Layout checks
