@@ -471,6 +471,24 @@ foreach entry $macro_buffers {
 }
 estimate_parasitics -placement
 
+# A macro clock pin over CTS_PIN_SLEW gets the next larger buffer too (run
+# 29: u_route_way3's pin read 62.3 ps behind a BUFx12f).
+set sizes [lmap name $::env(CTS_MACRO_UPSIZE) {[ord::get_db] findMaster $name}]
+foreach entry $macro_buffers {
+  lassign $entry buffer macro
+  foreach master $sizes {
+    if {[pin_slew [sta::find_pin $macro/clk]] <= $::env(CTS_PIN_SLEW)} {
+      break
+    }
+    if {[$master getWidth] <= [[$buffer getMaster] getWidth]} {
+      continue
+    }
+    $buffer swapMaster $master
+    estimate_parasitics -placement
+    puts [format "%s clock buffer now %s for slew" $macro [$master getName]]
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Gated groups
 # ---------------------------------------------------------------------------
@@ -551,6 +569,8 @@ foreach entry $macro_buffers {
   }
 }
 set bank_steps 0
+set bank_floor [dict create]
+set shrunk {}
 for {set round 1} {$round <= [llength $bank_sizes]} {incr round} {
   # Arrivals are read before any swap, since the banks share parent nets.
   set latest 0
@@ -570,7 +590,11 @@ for {set round 1} {$round <= [llength $bank_sizes]} {incr round} {
     if {$index < 0 || $index == [llength $bank_sizes] - 1} {
       continue
     }
+    if {[dict exists $bank_floor $buffer]} {
+      continue
+    }
     $buffer swapMaster [[ord::get_db] findMaster [lindex $bank_sizes [expr {$index + 1}]]]
+    lappend shrunk [list $buffer $macro [lindex $bank_sizes $index]]
     incr early
     incr bank_steps
   }
@@ -579,6 +603,22 @@ for {set round 1} {$round <= [llength $bank_sizes]} {incr round} {
     break
   }
   estimate_parasitics -placement
+
+  # A smaller buffer that leaves its bank's clock pin over CTS_PIN_SLEW goes
+  # back and stays.
+  set restored 0
+  foreach item $shrunk {
+    lassign $item buffer macro previous
+    if {[pin_slew [sta::find_pin $macro/clk]] > $::env(CTS_PIN_SLEW)} {
+      $buffer swapMaster [[ord::get_db] findMaster $previous]
+      dict set bank_floor $buffer 1
+      incr restored
+    }
+  }
+  set shrunk {}
+  if {$restored > 0} {
+    estimate_parasitics -placement
+  }
 }
 foreach entry $banks {
   lassign $entry buffer macro
@@ -637,9 +677,13 @@ report_cts -out_file $build/reports/cts.txt
 # ---------------------------------------------------------------------------
 
 # Budgets at SS on placement estimates: the limits less the gaps measured
-# between this stage's estimates and the extracted figures of release 1.0
-set worst_slew 0.0
-set worst_pin  ""
+# between this stage's estimates and the extracted figures of release 1.0.
+# Register leaves routed on M2 to M5 read up to 1.55 times their estimate
+# once extracted, the macro and gate clock pins on short nets up to 1.08.
+set worst_slew  0.0
+set worst_pin   ""
+set worst_other 0.0
+set other_pin   ""
 set stream [open $build/reports/tree_rules.txt w]
 foreach port $::env(CLOCK_PORTS) {
   set arrivals {}
@@ -661,9 +705,14 @@ foreach port $::env(CLOCK_PORTS) {
       if {[$iterm getIoType] eq "INPUT" && ([trunk_is_sink $iterm] \
           || ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"))} {
         set slew [term_slew $iterm]
-        if {$slew > $worst_slew} {
-          set worst_slew $slew
-          set worst_pin  [$iterm getName]
+        if {[is_register_term $iterm]} {
+          if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin  [$iterm getName]
+          }
+        } elseif {$slew > $worst_other} {
+          set worst_other $slew
+          set other_pin   [$iterm getName]
         }
       }
     }
@@ -681,9 +730,13 @@ foreach port $::env(CLOCK_PORTS) {
     }
   }
 }
-puts $stream [format "Clock-pin slew %7.1f ps at %s (budget %s)" $worst_slew $worst_pin $::env(CTS_LEAF_SLEW)]
+puts $stream [format "Register clock-pin slew %7.1f ps at %s (budget %s)" $worst_slew $worst_pin $::env(CTS_LEAF_SLEW)]
 if {$worst_slew > $::env(CTS_LEAF_SLEW)} {
-  lappend tree_misses "clock-pin slew [format %.1f $worst_slew] ps at $worst_pin"
+  lappend tree_misses "register clock-pin slew [format %.1f $worst_slew] ps at $worst_pin"
+}
+puts $stream [format "Macro and gate clock-pin slew %7.1f ps at %s (budget %s)" $worst_other $other_pin $::env(CTS_PIN_SLEW)]
+if {$worst_other > $::env(CTS_PIN_SLEW)} {
+  lappend tree_misses "clock-pin slew [format %.1f $worst_other] ps at $other_pin"
 }
 close $stream
 puts [exec cat $build/reports/tree_rules.txt]
