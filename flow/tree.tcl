@@ -471,24 +471,6 @@ foreach entry $macro_buffers {
 }
 estimate_parasitics -placement
 
-# A macro clock pin over CTS_PIN_SLEW gets the next larger buffer too (run
-# 29: u_route_way3's pin read 62.3 ps behind a BUFx12f).
-set sizes [lmap name $::env(CTS_MACRO_UPSIZE) {[ord::get_db] findMaster $name}]
-foreach entry $macro_buffers {
-  lassign $entry buffer macro
-  foreach master $sizes {
-    if {[pin_slew [sta::find_pin $macro/clk]] <= $::env(CTS_PIN_SLEW)} {
-      break
-    }
-    if {[$master getWidth] <= [[$buffer getMaster] getWidth]} {
-      continue
-    }
-    $buffer swapMaster $master
-    estimate_parasitics -placement
-    puts [format "%s clock buffer now %s for slew" $macro [$master getName]]
-  }
-}
-
 # ---------------------------------------------------------------------------
 # Gated groups
 # ---------------------------------------------------------------------------
@@ -660,6 +642,32 @@ repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# A macro clock pin over CTS_PIN_SLEW gets the next larger buffer. This
+# comes after legalization and repair: run 29's u_route_way3 read 62.3 ps
+# at the end of the stage behind a BUFx8 that was within the budget when the
+# macros were hung on the tree.
+set upsized 0
+set sizes [lmap name $::env(CTS_MACRO_UPSIZE) {[ord::get_db] findMaster $name}]
+foreach entry $macro_buffers {
+  lassign $entry buffer macro
+  foreach master $sizes {
+    if {[pin_slew [sta::find_pin $macro/clk]] <= $::env(CTS_PIN_SLEW)} {
+      break
+    }
+    if {[$master getWidth] <= [[$buffer getMaster] getWidth]} {
+      continue
+    }
+    $buffer swapMaster $master
+    estimate_parasitics -placement
+    incr upsized
+    puts [format "%s clock buffer now %s for slew" $macro [$master getName]]
+  }
+}
+if {$upsized > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # ---------------------------------------------------------------------------
 # Reports
