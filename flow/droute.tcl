@@ -45,6 +45,10 @@ switch $step {
   default { error "droute: unknown step $step" }
 }
 
+# The trunks are held as FIXED wiring once routed. The clock leaves, routed
+# ahead of the signals, stay free in the signal step: with them held too, a
+# trial on release 1.0's database kept 27 to 32 violations from the router's
+# fifth iteration on, where 1.0's single route had reached none.
 set held_count 0
 set aside_count 0
 set targets {}
@@ -53,8 +57,10 @@ foreach net [$block getNets] {
     continue
   }
   if {[$net getWire] ne "NULL"} {
-    hold_fixed $net
-    incr held_count
+    if {[dict exists $trunk_set $net]} {
+      hold_fixed $net
+      incr held_count
+    }
   } elseif {$routed ne "" && ![dict exists $routed $net]} {
     set_aside $net
     incr aside_count
