@@ -19,42 +19,6 @@ proc trunk_is_sink {iterm} {
   return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]}]
 }
 
-# Nets from the clock ports through every cell that is not a clock sink,
-# with a load other than a register or macro clock pin, as the rules report
-# finds them
-proc trunk_nets {block ports} {
-  set trunks {}
-  set nets {}
-  foreach port $ports {
-    lappend nets [[$block findBTerm $port] getNet]
-  }
-  set seen [dict create]
-  while {[llength $nets] > 0} {
-    set net  [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    set trunk 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT" || [trunk_is_sink $iterm]} {
-        continue
-      }
-      set trunk 1
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-    if {$trunk} {
-      lappend trunks $net
-    }
-  }
-  return $trunks
-}
-
 # Every net of the clock trees, trunks and leaves, from the clock ports
 # through buffers, inverters and clock gates
 proc clock_tree_nets {block ports} {
@@ -84,6 +48,21 @@ proc clock_tree_nets {block ports} {
     }
   }
   return $found
+}
+
+# Clock nets with a load other than a register or macro clock pin, as the
+# rules report finds them
+proc trunk_nets {block ports} {
+  set trunks {}
+  foreach net [clock_tree_nets $block $ports] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![trunk_is_sink $iterm]} {
+        lappend trunks $net
+        break
+      }
+    }
+  }
+  return $trunks
 }
 
 # Clock nets that drive register clock pins, with their driver term and
@@ -441,14 +420,14 @@ proc outside_windows {windows} {
 # ---------------------------------------------------------------------------
 
 # The global router's clock layer range is not a hard limit: with M6 and M7
-# full it puts trunk segments on M4 and M5. The trunks are routed again on
-# their own, every other net marked special and so left out, and each trunk
-# guide is doubled on the other trunk layer. Fails if a trunk keeps a guide
-# longer than two global-routing cells below the trunk layers.
-proc route_trunk_guides {} {
+# full it puts trunk segments on M4 and M5. The given trunks are routed
+# again on their own, every other net marked special and so left out, and
+# each of their guides is doubled on the other trunk layer. Returns the
+# number of guides below the trunk layers longer than two global-routing
+# cells.
+proc route_trunk_guides {trunks} {
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
-  set trunks [trunk_nets $block $::env(CLOCK_PORTS)]
   set trunk_set [dict create]
   foreach net $trunks {
     dict set trunk_set $net 1
@@ -466,8 +445,7 @@ proc route_trunk_guides {} {
   foreach net $marked {
     $net clearSpecial
   }
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-                     -clock  $::env(MIN_TRUNK_LAYER)-$::env(MAX_TRUNK_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $layers
 
   set low_layer  [$tech findLayer $::env(MIN_TRUNK_LAYER)]
   set high_layer [$tech findLayer $::env(MAX_TRUNK_LAYER)]
@@ -491,10 +469,7 @@ proc route_trunk_guides {} {
   }
   puts "Trunk guides: [llength $trunks] trunk nets routed on $layers, $twins guides doubled,\
         $low guides below $::env(MIN_TRUNK_LAYER) longer than two global-routing cells"
-  if {$low > 0} {
-    error "Trunk guides: $low guides below $::env(MIN_TRUNK_LAYER)"
-  }
-  return $trunks
+  return $low
 }
 
 # The detailed router stops on the guides of a special net (DRT-0218), so a

@@ -262,40 +262,7 @@ foreach net $trunks {
     dict set open_trunks $net 1
   }
 }
-set marked {}
-foreach net [$block getNets] {
-  if {![dict exists $open_trunks $net] && ![$net isSpecial]} {
-    $net setSpecial
-    lappend marked $net
-  }
-}
-set trunk_range $::env(MIN_TRUNK_LAYER)-$::env(MAX_TRUNK_LAYER)
-set_routing_layers -signal $trunk_range -clock $trunk_range
-global_route -allow_congestion
-foreach net $marked {
-  $net clearSpecial
-}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $trunk_range
-
-set tech [ord::get_db_tech]
-set low_layer  [$tech findLayer $::env(MIN_TRUNK_LAYER)]
-set high_layer [$tech findLayer $::env(MAX_TRUNK_LAYER)]
-set twin_of [dict create [$low_layer getName] $high_layer [$high_layer getName] $low_layer]
-set cell [expr {2 * [$block getGCellTileSize]}]
-set low_guides 0
-foreach net [dict keys $open_trunks] {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set name [[$guide getLayer] getName]
-    if {[dict exists $twin_of $name]} {
-      odb::dbGuide_create $net [dict get $twin_of $name] [dict get $twin_of $name] $box 0
-    } elseif {[[$guide getLayer] getRoutingLevel] < [$low_layer getRoutingLevel] && ([$box dx] > $cell || [$box dy] > $cell)} {
-      incr low_guides
-    }
-  }
-}
-puts "ECO trunks: [dict size $open_trunks] trunks without a wire routed globally on $trunk_range,\
-      $low_guides guides below $::env(MIN_TRUNK_LAYER) longer than two global-routing cells"
+route_trunk_guides [dict keys $open_trunks]
 
 # Every clock net that keeps its wire is held as FIXED wiring, so that the
 # router cannot move a trunk below M6 while it routes the changed nets.

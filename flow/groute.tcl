@@ -122,6 +122,9 @@ check_antennas -report_file $build/reports/antenna_grt.txt
 # ---------------------------------------------------------------------------
 
 source flow/clock_rules.tcl
-route_trunk_guides
+set low_guides [route_trunk_guides [trunk_nets [ord::get_db_block] $::env(CLOCK_PORTS)]]
+if {$low_guides > 0} {
+  error "Trunk guides: $low_guides guides below $::env(MIN_TRUNK_LAYER)"
+}
 
 write_db $build/5_1_grt.odb

@@ -87,36 +87,6 @@ proc is_register_clock {iterm} {
     && [[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getIoType] eq "INPUT"}]
 }
 
-# Nets of both clocks, from their ports through buffers, inverters and gates
-proc clock_nets {} {
-  set block [ord::get_db_block]
-  set nets {}
-  set queue {}
-  foreach port {clk apb_clk} {
-    lappend queue [[$block findBTerm $port] getNet]
-  }
-  set seen [dict create]
-  while {[llength $queue] > 0} {
-    set net   [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [is_register_clock $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
-      set output [[$iterm getInst] getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
-      }
-    }
-  }
-  return $nets
-}
-
 # The global router keeps a clock net on M6 and M7 only when none of its loads
 # is a register clock pin, so a net that drives both buffers and registers
 # would take signal layers above the last buffer level. The tree builder
@@ -124,7 +94,7 @@ proc clock_nets {} {
 # small gates leave one register on the gate. Each register moves to the
 # net of the nearest buffer below it.
 set moved_sinks 0
-foreach net [clock_nets] {
+foreach net [clock_tree_nets $block $::env(CLOCK_PORTS)] {
   set registers {}
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -170,7 +140,7 @@ puts "Register clock pins moved off upper clock nets: $moved_sinks"
 set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
 set split_count 0
 set leaf_count 0
-foreach net [clock_nets] {
+foreach net [clock_tree_nets $block $::env(CLOCK_PORTS)] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     continue
