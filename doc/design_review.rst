@@ -15,7 +15,10 @@ reason or left open. Rows R27 and R28 were found in the layout runs, and
 their fixes change the floorplan and power grid of the plan. Rows R29 to R34
 come from a review of two later changes, the bound on the wait of an APB
 list-bank or next-hop access and the standby register behind the switch
-register, and the second change fixes row R24.
+register, and the second change fixes row R24. Rows R35 to R42 come from a review of
+the clock rules that release 1.1 moves into the clock-tree and route
+stages, worked from the clocking and floorplan sections of the
+specification and the changed scripts alone.
 
 Bench runs are named by their plusarg (``+test=NAME``). The findings are
 listed below.
@@ -351,3 +354,84 @@ listed below.
        budget of the MRE specification, section 16.2, and the placed timing
        of the walk loop should report it with the added load.
      - not covered
+   * - R35
+     - The eight list banks. The tree stage's leaf rules run while the
+       macro clock pins are off the tree, so they never reach a bank's
+       clock net. The timing ECO's clock-leaf repair can copy or move a
+       register leaf driver whose input net also feeds the banks' clock
+       buffers, which adds a load there and routes that net again. The
+       shift is common to all eight banks.
+     - minor
+     - No change to the stages. The list-bank spread is measured on the
+       final layout against its 20 ps limit.
+     - ``make check-skew`` (list-bank spread), not yet run on the new
+       stages
+   * - R36
+     - A driver copy or move in the timing ECO takes the wire off the
+       driver's input net, a clock trunk, which is routed again with the
+       other clock nets held but without the trunk step's blockages, so it
+       can step down to M5 as the repair ECO's trunks did in run 20.
+     - serious
+     - The ECO counts the trunk shapes below M6 outside pin access after
+       its route, and the rules report fails on any. Routing changed trunks
+       through the route stage's trunk step is the fix if one appears.
+     - ECO log line "trunk shapes below M6" and ``make rules-report``; the
+       timing ECO has not run yet
+   * - R37
+     - A context's gated counter field, twelve registers 34 um long in two
+       groups, gets a copy of its clock gate on the same CLK, ENA and SE
+       nets. Both latches see the same enable, reset force and scan enable,
+       and each copy keeps its own enable setup and hold checks against its
+       own clock. Held.
+     - none
+     - No change.
+     - sign-off setup and hold (clock-gating checks), not yet run on the
+       new stages
+   * - R38
+     - The metadata edge columns, 1,026 registers in two columns about
+       12 um apart. Grouping at 20 um keeps each column whole and the span
+       rule halves a leaf that crosses both along x, one half per column.
+       Port budgets are read after the rules, and the feedthrough delays
+       leave hundreds of ps of hold at the port registers. Held.
+     - none
+     - No change.
+     - sign-off port budgets and skew at port registers, not yet run on
+       the new stages
+   * - R39
+     - The tree stage's slew budget read register clock pins only, and
+       never the SRAM clock pins or the clock pins of gate copies on far
+       branches.
+     - minor
+     - Fixed before run 29. The check reads every register, macro and
+       clock gate clock pin on the tree.
+     - tree stage report ``tree_rules.txt`` on runs 29 and 30
+   * - R40
+     - The trunk step's blockages left M1 to M5 open over the union of all
+       trunks' windows of pin access. A delay buffer's output pin lies 0.10
+       to 0.64 um from its gate's clock pin and within 1 um of the buffer's
+       input on the parent trunk, so the router could join output and gate
+       below M6 inside the parent's window. The trial on release 1.0's
+       global-route database (run 28) left 74 trunk shapes below M6.
+     - minor
+     - Fixed in part before run 29. Each window is also limited to half the
+       gap to the nearest pin of any other trunk. Run 29's trunk step still
+       left 34 shapes on 12 trunks, so this row stays open.
+     - droute log line "trunk shapes below M6" on run 29 (34 shapes)
+   * - R41
+     - The timing ECO grouped a slow leaf's registers within the slew
+       repair's 10 um, so a leaf that the tree stage kept whole was split
+       into two or three groups after routing.
+     - minor
+     - Fixed before run 29. The ECO groups within ``CTS_LEAF_REACH``, as
+       the tree stage does.
+     - ECO log lines "ECO clock leaf"; the timing ECO has not run yet
+   * - R42
+     - Every clock net held as fixed wiring while the signals route. The
+       blockages are on M1 to M5 only and are removed after the trunk step,
+       so the reserved M6 and M7 tracks and the padding are not affected. A
+       signal that cannot reach a pin beside a held via stack shows as a
+       routing violation. Held.
+     - none
+     - No change.
+     - droute log line "Route signals end" on run 29; sign-off DRC not
+       yet run on the new stages

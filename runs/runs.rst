@@ -40,6 +40,9 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 25     ECO on 24           d798733      +9.9      0          +4.9      --        0      48,685     7,189       `close_eco`_
 26     ECO on 24           38b70b8      +8.9      0          +6.3      --        0      48,685     7,189       `close_eco`_
 27     GDS, sign-off       fb60dc6      +8.9      0          +6.3      --        0      48,685     7,189       `close_eco`_
+28     route trials        6047422      --        --         --        --        27     --         --          `clock_rules`_
+29     detailed route      5d438c5      -51.8     -2,129     +10.6     0         0      --         --          `clock_rules`_
+30     clock tree          bcafad7      -1.1      -1.7       +12.5     --        --     --         --          `clock_rules`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -81,7 +84,15 @@ final views, each judged by a sign-off run that was not recorded, with
 SIGNOFF PASS; run 25 left 6 trunk shapes below M6, run 26 none, and run 26
 is adopted (run record "Closing ECO"). Run 27 is the release run of release
 1.0, ``make signoff`` with the closing ECO run again from a clean checkout
-of ``fb60dc6``, and the release bars; both end SIGNOFF PASS.
+of ``fb60dc6``, and the release bars; both end SIGNOFF PASS. Runs 28 to 30 try
+the stages of release 1.1 (run record "Clock rules in their stages"). Run
+28 is the detailed route in steps on release 1.0's global-route database,
+stopped in its signal step with 27 violations. Run 29 is ``make signoff``
+from an empty build folder on a branch whose sign-off path is the new
+stages; its tree stage failed its own slew budget, and the run went on from
+that tree database. Its figures are those of global route, and its DRC
+figure is the router's. Run 30 is the tree stage with the macro buffers'
+slew step, on run 29's placement, stopped after the stage.
 From run 14 on, cells are standard cells without tap, fill or decap
 in the final database, and area is sign-off's cell area.
 
@@ -111,3 +122,4 @@ standard cells and 12,640 um2 of macros in a core of 215.460 x 153.630 um.
 .. _leaf_eco: leaf_eco.rst
 .. _trunk_eco: trunk_eco.rst
 .. _close_eco: close_eco.rst
+.. _clock_rules: clock_rules.rst

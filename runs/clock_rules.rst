@@ -1,0 +1,297 @@
+==========================================
+Clock rules in their stages (runs 28 to 30)
+==========================================
+
+1 Cause
+-------
+
+Release 1.0 met its clock rules only after the route stage, in six ECO
+stages on run 14's routed database, four of them detailed routes of the
+whole block (run records "Leaf ECO with trunk guides, and the repair ECO",
+"Trunk ECO trials" and "Closing ECO"). Most of their work undid what the
+clock-tree and route stages had left: long clock leaves and far leaf
+drivers, trunk wiring below M6, and the slew and hold damage of routing the
+trunks again. Release 1.1 moves each rule into the stage where it arises
+and keeps one ECO after the route. The new stages stand beside the 1.0
+path and build under ``build/mre/next`` (``make tree``, ``make groute``,
+``make droute``, ``make eco-timing``), with the shared procedures in
+``flow/clock_rules.tcl``.
+
+2 Margins
+---------
+
+The margins come from release 1.0's own databases: the clock-tree stage's
+placement estimate (``4_cts.odb``), the global route after its repair
+(``5_1_grt.odb``) and the route stage's extraction (``6_final.spef``). The
+three hold the same clock tree, 7,671 register clock pins on the same nets
+and drivers. The figures were read by OpenSTA sessions with the flow's
+corners and SDC, and are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Median
+     - 90th percentile
+     - 99th percentile
+     - Worst
+   * - Register leaf clock-pin slew at SS, extracted / tree estimate (680 leaves)
+     - 1.06
+     - 1.18
+     - 1.55
+     - 3.62
+   * - Macro and gate clock-pin slew at SS, extracted / tree estimate (105 pins)
+     - 0.99
+     -
+     -
+     - 1.08
+   * - Setup of the 200 worst endpoints, extracted minus global route (ps)
+     - -13.9
+     -
+     -
+     - -57.9
+   * - Hold of the 200 worst endpoints at FF, extracted minus global route (ps)
+     - -3.5
+     -
+     -
+     - -27.7
+   * - Slew of the 200 worst data pins, extracted / global route
+     - 1.17
+     - 1.45
+     -
+     - 1.57
+
+The estimate ranks the leaves well (Spearman 0.96) but misses the long
+ones: the walker's node leaf, whose BUFx12f stood 105 um from its six
+registers (106 ps estimated, 155 ps extracted), the copy leaf 4_14 with its
+driver 34 um away (22 ps estimated, 81 ps extracted), and the contexts'
+position leaves, whose seven registers spanned 104 to 119 um (40 to 49 ps
+estimated, up to 81 ps extracted). The half-perimeter of a leaf's registers
+predicts its extracted slew better than the distance from driver to the
+registers' centre (Spearman 0.41 against 0.08). Estimates with M3 wire
+values in place of M6 moved no leaf of the worst fourteen by more than
+2 ps, so the wire model is not the cause.
+
+The tree stage (``flow/tree.tcl``) therefore applies three rules to every
+register leaf: registers within 20 um form a group, and each group but the
+largest gets a copy of the driver; a driver more than 15 um from its
+group's centre moves there; a leaf over 40 um of half-perimeter or over
+37 ps on its estimate (58 ps over the 99th-percentile ratio of 1.55) is
+halved along its longer side, in up to three rounds. Macro and gate clock
+pins are held to 55 ps (60 ps over 1.08). The stage fails when its own
+estimates break those budgets, a skew of 70 ps or a list-bank spread of
+15 ps.
+
+The global route repairs slew with a margin of 30% (a ratio of 1.43, near
+the 90th percentile, where 1.0 used 15%), with scan enable freed, since 42
+of release 1.0's 45 slew misses at global route were scan enable pins left
+alone under case analysis. The setup and hold margins of 40 and 30 ps stay,
+as they lie between the median and the worst gap.
+
+3 Route trials (run 28)
+-----------------------
+
+The detailed route in steps was tried on release 1.0's global-route
+database, its trunk guides routed again on M6 and M7, one step a session
+with 8 threads (scripts of ``6047422``). The results are given in the
+following table.
+
+=========  ======  =================  ==========  ============================================
+Step       Nets    Held, set aside    Time        Violations after each iteration
+=========  ======  =================  ==========  ============================================
+trunks     373     0, 50,019          20 min      98, 3, 2, 0
+leaves     694     373, 49,325        18 min      1,613, 10, 3, 0
+signals    49,325  1,067, 0           stopped     22,528, 2,962, 1,856, 249, 56, 32, 32, 27, 27
+=========  ======  =================  ==========  ============================================
+
+The trunk step left 74 trunk shapes below M6 outside pin access on 15 nets.
+Its 128,690 blockages covered M1 to M5 outside the union of every trunk's
+windows of pin access, and each of the 74 shapes lay inside the window of
+another trunk's pin, such as the 1.5 um of M5 of ``delaynet_33_clk``. The
+windows are now limited by the nearest pin of any trunk (review row R40),
+and the blockages are merged into 2,966 rectangles a layer.
+
+The signal step, with every clock net held as fixed wiring, still had 27
+violations at its ninth iteration after 110 minutes, while release 1.0's
+route of the whole block had reached none at its sixth. It was stopped.
+The clock leaves lie among the register pins, so a held leaf can close a
+signal's only way to a pin. In the signal step only the trunks are now
+held; the leaves keep their wires from the leaf step but the router may
+move them.
+
+4 Clock-tree stage (runs 29 and 30)
+-----------------------------------
+
+Run 29 is ``make signoff`` from a clean checkout with an empty build
+folder at the default thread counts, on a branch on which the sign-off
+path is the new stages. Its stages up to placement ran at ``bcbb208``,
+whose inputs to them are the same, and their placement equals release
+1.0's DEF line for line. The tree stage (``5d438c5``) took 62 minutes, most
+of it in setup repair (1,782 iterations from -77.9 ps on clock-gate enable
+paths to -31.8 ps with LVT cells, then -0.01 ps with SLVT) and hold repair
+(2,607 buffers). The leaf rules made 54 driver copies, moved 110 drivers
+and halved 9 leaves. The stage's own figures at SS were as follows.
+
+=============================  ================  ========  ========
+Figure                         Run 29            Budget    Run 30
+=============================  ================  ========  ========
+Register clock-pin slew        35.7 ps           37 ps     35.7 ps 
+Macro and gate clock-pin slew  62.3 ps (way 3)   55 ps     54.1 ps 
+Skew, clk                      46.1 ps           70 ps     48.8 ps 
+Skew, apb_clk                  10.3 ps           70 ps     10.3 ps 
+List-bank spread               4.0 ps            15 ps     6.6 ps  
+=============================  ================  ========  ========
+
+In release 1.0's tree the register clock pins read up to 106 ps on the
+same estimate (43.7 ps at the 99th percentile). Run 29 failed its own check
+on the clock pin of route-lookup way 3, driven by a BUFx8 24 um away. The
+macro buffers had been sized for arrival only, and the pin was within the
+budget when the macros were hung on the tree. The stage now upsizes a
+macro buffer whose pin is over budget after legalization and repair. On run
+29's tree database that step alone gave 54.1 ps at worst (list bank 4),
+with skew 48.8 ps and a bank spread of 6.6 ps. Run 30 is the tree stage of
+``bcafad7`` with that step, on run 29's placement in a folder of its own.
+It gave the same figures, met every budget, and took 4,613 s with 6
+threads. The step upsized the buffers of way 3 (to BUFx12f) and list bank
+4 (to BUFx16f).
+
+Run 29 went on from its tree database, with ``make -o tree``, so that the
+route stage could be judged in the same session.
+
+5 Route stage (run 29)
+----------------------
+
+The global route (``make groute``) took 5,072 s. Its slew repair, with
+scan enable freed and a 30% margin, inserted 585 buffers on 334 nets. Setup
+at global route stood at -155.0 ps before repair and -51.8 ps after it (TNS
+-2,129 ps), against -25.0 ps (TNS -228 ps) in release 1.0's route stage.
+Hold reached +10.6 ps with 84 hold buffers. No trunk guide was left below
+M6 after the trunks were routed again on M6 and M7 alone.
+
+The worst path at global route runs from the walker's node registers to
+the scheduler's standby context, a walk-loop path. Its launch clock arrives
+at 396 ps and its capture clock at 298 ps:
+
+::
+
+    clkbuf_1_1_0_u_walker.node_clk/Y (BUFx12f)   50.1 fF   63.1 ps slew   36.8 ps
+    clkbuf_3_7_0_u_walker.node_clk/Y (BUFx12f)    8.6 fF   19.4 ps slew   73.5 ps
+    u_walker.node_context[4]/CLK                                         396.4 ps
+    ...
+    -45.1 slack (VIOLATED)
+
+In release 1.0's tree the first level of the node tree drove four
+BUFx12f. In run 29 it also drives two copies of a leaf driver
+(``clkleaf_copy_17`` and ``_18``), placed at the centres of far register
+groups, and its 50 fF slow the whole node tree. The tree stage's own
+estimate had put that branch within its skew budget, and setup repair at
+the tree stage had closed the walk loop on those arrivals. A copy of the
+same size as its original, fed from the original's parent net, is
+therefore not neutral: a copy should be sized for its group and its
+parent's load checked. This is left for the next attempt at the tree
+stage.
+
+The detailed route of run 29 (``5d438c5`` with the signal step of
+``8d152ca``, 12 threads) is given in the following table.
+
+=========  ======  =================  ==========  ============================================
+Step       Nets    Held, set aside    Time        Violations after each iteration
+=========  ======  =================  ==========  ============================================
+trunks     382     0, 50,467          12 min      71, 9, 5, 1, 1, 0
+leaves     757     382, 49,710        10 min      1,621, 12, 0
+signals    49,710  382, 0             46 min      21,083, 2,669, 1,752, 149, 1, 1, 0
+=========  ======  =================  ==========  ============================================
+
+With the windows limited by every trunk's pins, the trunk step needed
+15,905 blockages and took 12 minutes (20 in run 28), and left 34 trunk
+shapes below M6 outside pin access on 12 trunks, 74 in run 28. Of them, 25
+are short M4 and M5 jogs with their vias on the first-level nets of three
+context clocks (descriptor clocks of contexts 7 and 23, position clock of
+context 16), and 9 are single M2 to M4 segments of 1.0 to 1.6 um on nine
+other trunks. Where each lies against the windows was not traced. The
+rules report counts each of them: ``checks/rules_report.tcl`` on the
+database after the leaf step gave 34 clock-trunk exceptions on 382 trunk
+nets, and none for padding (12,258 cells) or the 1,464 reserved tracks. The
+trunks are held from then on, so the later steps neither add to them nor
+remove them.
+
+The signal step, with only the trunks held, reached no violation at its
+seventh iteration, as release 1.0's single route had at its sixth (21,095,
+3,965, 3,280, 147, 15, 0). The three sessions took 71 minutes and the
+finish stage 100 s.
+
+On the route stage's extraction at SS, the worst register clock pin read
+38.9 ps (35.0 ps at TT), and none was over 58 ps, where release 1.0's route
+stage had 53 pins over 58 ps and up to 155 ps. The clock pin of way 3 read
+69.4 ps, the miss that run 29's tree stage had reported and run 30's step
+removes. Setup read -56.5 ps and hold +11.5 ps at FF (1.0's route stage:
+-46.2 and -7.5 ps).
+
+The picture below is run 29's routed block after the route stage, drawn by
+``flow/route_image.py`` from its final DEF (macros in grey, wires coloured
+by layer from M2 in blue to M7 in yellow).
+
+.. image:: run29_routed.png
+
+The timing ECO then found two nets over 280 ps of slew and no clock leaf
+over 58 ps, so it made no driver copy or move and no trunk lost its wire.
+Its detailed route of the two changed nets, with the 1,139 clock nets held,
+and its flavour swaps had not ended when the run was stopped with the
+session, so the ECO's figures and sign-off are not part of this record.
+
+6 Release 1.0 against the new stages so far
+-------------------------------------------
+
+The table compares release 1.0's release run with the furthest point that
+runs 29 and 30 reached. Figures of 1.0 are run 27's sign-off unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - New stages
+   * - Stages after the route
+     - six ECO stages, four of them full detailed routes
+     - one timing ECO
+   * - Wall time from an empty folder
+     - not recorded for the release (its stages ran at several commits)
+     - 16 min to placement, 62 to 77 for the tree, 85 for the global
+       route, 73 for the detailed route and its views; no sign-off yet
+   * - Setup at SS
+     - +8.9 ps (route stage's extraction -46.2 ps)
+     - route stage's extraction -56.5 ps
+   * - Hold
+     - +6.3 ps at FF (route stage's extraction -7.5 ps)
+     - route stage's extraction +11.5 ps
+   * - Register clock-pin slew
+     - 53.8 ps at TT, 57.1 ps at SS (route stage's extraction 155 ps at SS)
+     - route stage's extraction 35.0 ps at TT, 38.9 ps at SS
+   * - Macro clock-pin slew at SS
+     - within 60 ps
+     - 69.4 ps at way 3 in run 29; 54.1 ps on run 30's estimate
+   * - Skew and list-bank spread
+     - 56.6 ps at SS, 2.7 ps
+     - tree estimate 48.8 ps and 6.6 ps (run 30); extracted not read
+   * - Router violations after the route stage
+     - 0
+     - 0
+   * - Rules-report exceptions
+     - 0 after the closing ECO (2,517 trunk shapes after the route stage,
+       run 14)
+     - 34 trunk shapes after the route stage
+   * - Cells, area, power
+     - 48,685 cells, 7,189 um2, 103.3 mW
+     - not read
+
+7 What was not run
+------------------
+
+No new-stage database has been judged by sign-off or the own checks, and
+no release run of the new stages from an empty build folder has finished.
+The skew and list-bank spread were read only on the tree stage's estimates.
+Run 30's tree database was not routed. The two known faults, the copies
+that load their original's parent net and the 34 trunk shapes, have no fix
+yet. A copy sized for its group and fed so that its parent's load stays
+within the tree's budget, and a second pass over the failing trunks with
+only their own windows open, are the next attempts.

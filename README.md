@@ -55,6 +55,40 @@ full proof, as 24 of 25,315 compare points rest on 20,000 random cycles;
 and paths through the SRAMs are estimates, since their timing views are
 typical only.
 
+## Release 1.1 (in progress)
+
+Release 1.1 moves the clock rules into the stages where they arise, so that
+one ECO follows the route in place of six. Its stages stand beside the 1.0
+path and build under `build/mre/next`; main still signs off release 1.0.
+
+* `make tree` builds the clock tree with rules for every register leaf:
+  registers more than 20 um apart get their own copy of the driver, a
+  driver moves to within 15 um of its registers, and a leaf over 40 um or
+  37 ps (SS, placement estimate) is halved. Macro clock buffers are
+  upsized to 55 ps. The stage fails when its estimates break these budgets,
+  70 ps of skew or 15 ps of list-bank spread.
+* `make groute` routes globally, repairs slew with a 30% margin and scan
+  enable freed, then setup and hold, and routes the trunks' guides again on
+  M6 and M7 alone.
+* `make droute` routes in detail in three sessions: the trunks alone, with
+  M1 to M5 blocked outside their windows of pin access; the clock leaves
+  around the trunks held as fixed wiring; then the signals.
+* `make eco-timing` repairs slew, clock leaves and hold on the route stage's
+  extraction, routes the changed nets with the clock nets held, and swaps
+  cell flavours.
+
+The margins were derived from release 1.0's databases (run record "Clock
+rules in their stages"). Runs 28 to 30 tried the stages; none has reached
+the timing ECO or sign-off yet, and the release run from an empty build
+folder is still to be made. Run 30's tree stage met every clock budget on
+its own estimates (register clock pins 35.7 ps at SS where 1.0's tree gave
+up to 106 ps, skew 48.8 ps, list-bank spread 6.6 ps). Run 29's route stage
+left 34 clock-trunk shapes below M6 (2,517 in 1.0's route stage, run 14)
+and read -51.8 ps of setup at global route, 27 ps worse than 1.0's. Its
+detailed route ended with no violation, and on its extraction no register
+clock pin was over 58 ps at SS (38.9 ps at worst, 155 ps in 1.0's route
+stage), so the timing ECO had no clock leaf to repair.
+
 ## Targets and results
 
 The targets are the specification's, and every figure is run 27's unless
@@ -112,6 +146,12 @@ Open, in `signoff/pending`: two mutant survivors that no bench check from
 the specification can tell apart. A stream in which every descriptor misses
 runs at about 0.6 descriptors per cycle, and a walk-limit copy can wait for
 credit (specification, section 17).
+
+Also open: release 1.1, whose stages are not yet on the sign-off path
+(section "Release 1.1 (in progress)"). Its tree stage spreads a leaf's
+driver copies onto the parent net, which slowed the walker's node tree at
+global route, and its trunk step leaves 34 trunk shapes below M6; neither
+has a fix yet.
 
 The sign-off path ends in six ECO stages on run 14's routed database, each
 on the final views of the one before (run records "Leaf ECO with trunk
@@ -204,6 +244,7 @@ Only SIGNOFF PASS from `signoff run signoff/mre.toml` signs the block off.
 | `make eco-trunks` | the trunk ECO on the repair ECO's final database (failing trunks routed again in rounds, one OpenROAD session each, then the unrouted signal nets), under `build/mre/eco_trunks` |
 | `make eco-slew`, `make eco-touchup` | slew, clock-leaf and hold repair after the trunk ECO, under `build/mre/eco_slew` and `build/mre/eco_touchup` |
 | `make eco-close` | the closing ECO on the touch-up ECO's final views (slow leaves' drivers moved, the failing trunks routed again with the other clock nets held as FIXED wiring and the free M5 tracks blocked along them), under `build/mre/eco_close`: the final views |
+| `make tree`, `make groute`, `make droute`, `make eco-timing` | the stages of release 1.1 under `build/mre/next`: clock tree with the leaf rules, global route and repair, detailed route in three sessions with final views, and the timing ECO with its final views under `build/mre/next/eco`; not on the sign-off path |
 | `make views` | the hand-off views from the final database (`build/mre/eco_close`) into `build/mre/views`: GDS, netlists with and without supplies, SDC per mode, SPEF, LEF abstract with the reserved tracks open, Liberty at SS, TT and FF |
 | `make rules-report` | the manufacturability rules report on the final database (`runs/rules_report_release.txt` is run 27's) |
 | `make signoff-checks` | the own checks on the final layout (skew and clock slew, Vt mix, rules report, four-state and scan-shift simulations, the views check) and their self-tests |
