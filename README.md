@@ -79,8 +79,8 @@ path and build under `build/mre/next`; main still signs off release 1.0.
 
 The margins were derived from release 1.0's databases (run record "Clock
 rules in their stages"). Runs 28 to 30 tried the stages; none has reached
-the timing ECO or sign-off yet, and the release run from an empty build
-folder is still to be made. Run 30's tree stage met every clock budget on
+sign-off yet, and the release run from an empty build folder is still to
+be made. Run 30's tree stage met every clock budget on
 its own estimates (register clock pins 35.7 ps at SS where 1.0's tree gave
 up to 106 ps, skew 48.8 ps, list-bank spread 6.6 ps). Run 29's route stage
 left 34 clock-trunk shapes below M6 (2,517 in 1.0's route stage, run 14)
