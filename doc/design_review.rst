@@ -364,8 +364,7 @@ listed below.
      - minor
      - No change to the stages. The list-bank spread is measured on the
        final layout against its 20 ps limit.
-     - ``make check-skew`` (list-bank spread), not yet run on the new
-       stages
+     - ``make check-skew`` on run 29: list-bank spread 3.1 ps at SS
    * - R36
      - A driver copy or move in the timing ECO takes the wire off the
        driver's input net, a clock trunk, which is routed again with the
@@ -375,8 +374,8 @@ listed below.
      - The ECO counts the trunk shapes below M6 outside pin access after
        its route, and the rules report fails on any. Routing changed trunks
        through the route stage's trunk step is the fix if one appears.
-     - ECO log line "trunk shapes below M6" and ``make rules-report``; the
-       timing ECO has not run yet
+     - ECO log of run 29, which changed no clock net, so not yet shown;
+       ``make rules-report``
    * - R37
      - A context's gated counter field, twelve registers 34 um long in two
        groups, gets a copy of its clock gate on the same CLK, ENA and SE
@@ -385,8 +384,7 @@ listed below.
        own clock. Held.
      - none
      - No change.
-     - sign-off setup and hold (clock-gating checks), not yet run on the
-       new stages
+     - sign-off setup and hold (clock-gating checks) on run 29
    * - R38
      - The metadata edge columns, 1,026 registers in two columns about
        12 um apart. Grouping at 20 um keeps each column whole and the span
@@ -395,8 +393,7 @@ listed below.
        leave hundreds of ps of hold at the port registers. Held.
      - none
      - No change.
-     - sign-off port budgets and skew at port registers, not yet run on
-       the new stages
+     - sign-off port budgets and skew at port registers on run 29
    * - R39
      - The tree stage's slew budget read register clock pins only, and
        never the SRAM clock pins or the clock pins of gate copies on far
@@ -424,7 +421,7 @@ listed below.
      - minor
      - Fixed before run 29. The ECO groups within ``CTS_LEAF_REACH``, as
        the tree stage does.
-     - ECO log lines "ECO clock leaf"; the timing ECO has not run yet
+     - ECO log of run 29, in which no clock leaf was over 58 ps
    * - R42
      - Every clock net held as fixed wiring while the signals route. The
        blockages are on M1 to M5 only and are removed after the trunk step,
@@ -433,5 +430,4 @@ listed below.
        routing violation. Held.
      - none
      - No change.
-     - droute log line "Route signals end" on run 29; sign-off DRC not
-       yet run on the new stages
+     - droute log line "Route signals end" and sign-off DRC on run 29

@@ -224,7 +224,7 @@ On the route stage's extraction at SS, the worst register clock pin read
 38.9 ps (35.0 ps at TT), and none was over 58 ps, where release 1.0's route
 stage had 53 pins over 58 ps and up to 155 ps. The clock pin of way 3 read
 69.4 ps, the miss that run 29's tree stage had reported and run 30's step
-removes. Setup read -56.5 ps and hold +11.5 ps at FF (1.0's route stage:
+removes. Setup read -56.5 ps and hold +11.5 ps at the worst corner (1.0's route stage:
 -46.2 and -7.5 ps).
 
 The picture below is run 29's routed block after the route stage, drawn by
@@ -236,8 +236,29 @@ by layer from M2 in blue to M7 in yellow).
 The timing ECO then found two nets over 280 ps of slew and no clock leaf
 over 58 ps, so it made no driver copy or move and no trunk lost its wire.
 Its detailed route of the two changed nets, with the 1,139 clock nets held,
-and its flavour swaps had not ended when the run was stopped with the
-session, so the ECO's figures and sign-off are not part of this record.
+took 18 minutes (43, 1 and 0 violations) and changed no held net. Flavour
+swaps on its extraction then took 368 cells from LVT to SLVT in five rounds
+and brought setup from -56.5 ps to +7.9 ps, with hold at +7.3 ps, on the
+ECO's own extraction (``flow/eco_swaps.tcl``). The ECO stage took 1,601 s
+and its final views 92 s. The 34 trunk shapes stay, since the trunks were
+held.
+
+Sign-off on the ECO's final views (``signoff run signoff/mre.toml -D
+final=build/mre/eco -j 8`` at ``8d152ca``, in run 29's folder) ended
+SIGNOFF PASS mre: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults. Setup was +7.9 ps at SS in ``func`` and hold +7.3
+ps at FF, +11.1 ps at TT and +17.9 ps at SS. Two own checks failed on the
+same views:
+
+* ``make check-skew``: skew 50.2 ps at SS, 42.8 at TT and 39.8 at FF for
+  clk, 9.5 ps at most for apb_clk, list-bank spread 3.1 ps; the worst
+  register clock pin 38.9 ps at SS; and ``SKEW-FAIL slow: slew 69.4 ps at
+  u_route_lookup.u_route_way3.u_macro/clk over the clock pin limit of 60
+  ps``, in both modes. Sign-off, which judges clock pins at TT, passed it.
+* ``make rules-report``: 34 clock-trunk exceptions, none for padding or the
+  reserved tracks.
+
+The other own checks were not run on these views.
 
 6 Release 1.0 against the new stages so far
 -------------------------------------------
@@ -253,44 +274,49 @@ runs 29 and 30 reached. Figures of 1.0 are run 27's sign-off unless marked.
      - New stages
    * - Stages after the route
      - six ECO stages, four of them full detailed routes
-     - one timing ECO
+     - one timing ECO (run 29)
    * - Wall time from an empty folder
      - not recorded for the release (its stages ran at several commits)
      - 16 min to placement, 62 to 77 for the tree, 85 for the global
-       route, 73 for the detailed route and its views; no sign-off yet
+       route, 73 for the detailed route and its views, 28 for the ECO and
+       its views, 20 for sign-off (run 29)
    * - Setup at SS
      - +8.9 ps (route stage's extraction -46.2 ps)
-     - route stage's extraction -56.5 ps
+     - +7.9 ps (route stage's extraction -56.5 ps)
    * - Hold
-     - +6.3 ps at FF (route stage's extraction -7.5 ps)
-     - route stage's extraction +11.5 ps
+     - +6.3 ps at FF, +15.4 at TT, +24.2 at SS
+     - +7.3 ps at FF, +11.1 at TT, +17.9 at SS
    * - Register clock-pin slew
      - 53.8 ps at TT, 57.1 ps at SS (route stage's extraction 155 ps at SS)
-     - route stage's extraction 35.0 ps at TT, 38.9 ps at SS
+     - 38.9 ps at SS (route stage's extraction 35.0 ps at TT, 38.9 ps at SS)
    * - Macro clock-pin slew at SS
      - within 60 ps
-     - 69.4 ps at way 3 in run 29; 54.1 ps on run 30's estimate
+     - 69.4 ps at way 3 in run 29 (passes sign-off at TT, fails the own
+       check at SS); 54.1 ps on run 30's estimate
    * - Skew and list-bank spread
      - 56.6 ps at SS, 2.7 ps
-     - tree estimate 48.8 ps and 6.6 ps (run 30); extracted not read
-   * - Router violations after the route stage
+     - 50.2 ps at SS, 3.1 ps (run 29)
+   * - Router violations after the route stage and the ECO
      - 0
      - 0
    * - Rules-report exceptions
      - 0 after the closing ECO (2,517 trunk shapes after the route stage,
        run 14)
-     - 34 trunk shapes after the route stage
-   * - Cells, area, power
-     - 48,685 cells, 7,189 um2, 103.3 mW
-     - not read
+     - 34 trunk shapes after the route stage and the ECO
+   * - Cells and cell area
+     - 48,685 cells, 7,189 um2
+     - 48,991 cells, 7,240 um2 (run 29)
 
 7 What was not run
 ------------------
 
-No new-stage database has been judged by sign-off or the own checks, and
-no release run of the new stages from an empty build folder has finished.
-The skew and list-bank spread were read only on the tree stage's estimates.
-Run 30's tree database was not routed. The two known faults, the copies
+Run 29 is not a release run: its tree stage failed its own check, and the
+run went on from that database with ``make -o tree``, at three commits of
+the branch. Only sign-off, the skew check and the rules report were run on
+its final views; the scan-shift, four-state, Vt-mix, view and self-test
+checks were not, and nor was ``signoff run --release``. Sign-off's power
+figure was not printed by this run and is not compared. Run 30's tree
+database was not routed. The two known faults, the copies
 that load their original's parent net and the 34 trunk shapes, have no fix
 yet. A copy sized for its group and fed so that its parent's load stays
 within the tree's budget, and a second pass over the failing trunks with

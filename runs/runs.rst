@@ -41,7 +41,7 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 26     ECO on 24           38b70b8      +8.9      0          +6.3      --        0      48,685     7,189       `close_eco`_
 27     GDS, sign-off       fb60dc6      +8.9      0          +6.3      --        0      48,685     7,189       `close_eco`_
 28     route trials        6047422      --        --         --        --        27     --         --          `clock_rules`_
-29     detailed route      5d438c5      -51.8     -2,129     +10.6     0         0      --         --          `clock_rules`_
+29     GDS, sign-off       8d152ca      +7.9      0          +7.3      0         0      48,991     7,240       `clock_rules`_
 30     clock tree          bcafad7      -1.1      -1.7       +12.5     --        --     --         --          `clock_rules`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
@@ -90,8 +90,8 @@ the stages of release 1.1 (run record "Clock rules in their stages"). Run
 stopped in its signal step with 27 violations. Run 29 is ``make signoff``
 from an empty build folder on a branch whose sign-off path is the new
 stages; its tree stage failed its own slew budget, and the run went on from
-that tree database. Its figures are those of global route, and its DRC
-figure is the router's. Run 30 is the tree stage with the macro buffers'
+that tree database through the timing ECO and sign-off (SIGNOFF PASS, with
+the own skew check and rules report failing). Run 30 is the tree stage with the macro buffers'
 slew step, on run 29's placement, stopped after the stage.
 From run 14 on, cells are standard cells without tap, fill or decap
 in the final database, and area is sign-off's cell area.

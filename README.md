@@ -78,9 +78,14 @@ path and build under `build/mre/next`; main still signs off release 1.0.
   cell flavours.
 
 The margins were derived from release 1.0's databases (run record "Clock
-rules in their stages"). Runs 28 to 30 tried the stages; none has reached
-sign-off yet, and the release run from an empty build folder is still to
-be made. Run 30's tree stage met every clock budget on
+rules in their stages"). Runs 28 to 30 tried the stages, and the release
+run from an empty build folder is still to be made. Run 29 went from an
+empty build folder through the new stages to sign-off (its tree stage
+failed its own check, and the run went on from that database), which gave
+SIGNOFF
+PASS (28 passed) with setup +7.9 ps and hold +7.3 ps at FF after one ECO,
+but the own skew check failed on one SRAM clock pin (69.4 ps at SS) and the
+rules report on 34 trunk shapes below M6. Run 30's tree stage met every clock budget on
 its own estimates (register clock pins 35.7 ps at SS where 1.0's tree gave
 up to 106 ps, skew 48.8 ps, list-bank spread 6.6 ps). Run 29's route stage
 left 34 clock-trunk shapes below M6 (2,517 in 1.0's route stage, run 14)
@@ -151,7 +156,8 @@ Also open: release 1.1, whose stages are not yet on the sign-off path
 (section "Release 1.1 (in progress)"). Its tree stage spreads a leaf's
 driver copies onto the parent net, which slowed the walker's node tree at
 global route, and its trunk step leaves 34 trunk shapes below M6; neither
-has a fix yet.
+has a fix yet. Run 30's tree stage removes run 29's slow SRAM clock pin,
+but was not routed.
 
 The sign-off path ends in six ECO stages on run 14's routed database, each
 on the final views of the one before (run records "Leaf ECO with trunk
