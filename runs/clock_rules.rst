@@ -256,7 +256,7 @@ same views:
   u_route_lookup.u_route_way3.u_macro/clk over the clock pin limit of 60
   ps``, in both modes. Sign-off, which judges clock pins at TT, passed it.
 * ``make rules-report``: 34 clock-trunk exceptions, none for padding or the
-  reserved tracks.
+  reserved tracks (``runs/rules_report_run29.txt``).
 
 The other own checks were not run on these views.
 
