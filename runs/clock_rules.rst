@@ -156,7 +156,13 @@ threads. The step upsized the buffers of way 3 (to BUFx12f) and list bank
 4 (to BUFx16f).
 
 Run 29 went on from its tree database, with ``make -o tree``, so that the
-route stage could be judged in the same session.
+route stage could be judged in the same session. The branch's commits
+(``5d438c5`` to ``8d152ca``) switch the sign-off path and leave out the 1.0
+stages; they did not land. The scripts that run 29 ran are main's: the tree
+stage, the global route and ``flow/clock_rules.tcl`` of ``6047422``, the
+detailed route of ``f59b6b7`` and the timing ECO of ``d94a4a8``. Main's
+``f16c72e`` later merged repeated procedures into ``flow/clock_rules.tcl``;
+that version has not run a stage.
 
 5 Route stage (run 29)
 ----------------------
