@@ -382,7 +382,9 @@ droute: groute
 	BUILD=$(NEXT_BUILD) $(STAMP) droute --inputs $(NEXT_BUILD)/5_1_grt.odb flow/droute.tcl flow/clock_rules.tcl \
 	  --vars CLOCK_PORTS MIN_TRUNK_LAYER MAX_TRUNK_LAYER PIN_ACCESS_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK ROUTE_THREADS DETAILED_ROUTE_ITERATIONS \
 	  --outputs $(NEXT_BUILD)/5_route.odb -- \
-	  sh -c 'env BUILD=$(NEXT_BUILD) ROUTE_STEP=trunks ROUTE_INPUT=$(NEXT_BUILD)/5_1_grt.odb ROUTE_OUTPUT=$(NEXT_BUILD)/5_2_trunks.odb \
+	  sh -c 'env BUILD=$(NEXT_BUILD) ROUTE_STEP=trunks ROUTE_INPUT=$(NEXT_BUILD)/5_1_grt.odb ROUTE_OUTPUT=$(NEXT_BUILD)/5_2_trunks_1.odb \
+	      $(OPENROAD) -log $(NEXT_BUILD)/logs/5_2_trunks_1.log flow/droute.tcl \
+	    && env BUILD=$(NEXT_BUILD) ROUTE_STEP=trunks ROUTE_INPUT=$(NEXT_BUILD)/5_2_trunks_1.odb ROUTE_OUTPUT=$(NEXT_BUILD)/5_2_trunks.odb \
 	      $(OPENROAD) -log $(NEXT_BUILD)/logs/5_2_trunks.log flow/droute.tcl \
 	    && env BUILD=$(NEXT_BUILD) ROUTE_STEP=leaves ROUTE_INPUT=$(NEXT_BUILD)/5_2_trunks.odb ROUTE_OUTPUT=$(NEXT_BUILD)/5_3_clocks.odb \
 	      $(OPENROAD) -log $(NEXT_BUILD)/logs/5_3_clocks.log flow/droute.tcl \

@@ -14,6 +14,7 @@ source flow/clock_rules.tcl
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
+set tag   [file rootname [file tail $::env(ROUTE_OUTPUT)]]
 file mkdir $build/reports
 
 set trunks     [trunk_nets $block $::env(CLOCK_PORTS)]
@@ -49,12 +50,22 @@ switch $step {
 # ahead of the signals, stay free in the signal step: with them held too, a
 # trial on release 1.0's database kept 27 to 32 violations from the router's
 # fifth iteration on, where 1.0's single route had reached none.
+# A trunk step on a database whose trunks are routed takes up again only the
+# trunks with shapes below MIN_TRUNK_LAYER outside their own pin access: in
+# the first step every trunk's windows are open to every trunk, and a trunk
+# can run below M6 through another trunk's window.
 set held_count 0
 set aside_count 0
+set ripped 0
 set targets {}
 foreach net [$block getNets] {
   if {![routable $net]} {
     continue
+  }
+  if {$step eq "trunks" && [dict exists $trunk_set $net] && [$net getWire] ne "NULL"
+      && [llength [low_shapes $net]] > 0} {
+    odb::dbWire_destroy [$net getWire]
+    incr ripped
   }
   if {[$net getWire] ne "NULL"} {
     if {[dict exists $trunk_set $net]} {
@@ -94,17 +105,21 @@ if {$step eq "trunks"} {
   puts "Route $step: [llength $blockages] blockages on [llength $blocked_layers] layers outside\
         [llength $windows] windows of pin access"
 }
-puts "Route $step: [llength $targets] nets to route, $held_count held as FIXED wiring, $aside_count left for later"
+puts "Route $step: [llength $targets] nets to route ($ripped taken up again), $held_count held as FIXED wiring,\
+      $aside_count left for later"
 
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
 
-set report $build/reports/route_drc_$step.rpt
-detailed_route \
-  -output_drc      $report \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-  -verbose 1
+set report $build/reports/route_drc_$tag.rpt
+file delete $report
+if {[llength $targets] > 0} {
+  detailed_route \
+    -output_drc      $report \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+    -verbose 1
+}
 set violations [count_violations $report]
 
 foreach blockage $blockages {
@@ -125,7 +140,7 @@ foreach net $targets {
     incr unrouted
   }
 }
-set stream [open $build/reports/trunk_low_$step.txt w]
+set stream [open $build/reports/trunk_low_$tag.txt w]
 set low 0
 foreach net $trunks {
   foreach shape [low_shapes $net] {
