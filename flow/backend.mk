@@ -150,9 +150,12 @@ CLOSE_WIDE_GAP       = 0.072
 # CTS_LEAF_SLEW (ps, SS, placement estimates) in up to CTS_LEAF_ROUNDS rounds,
 # upsizes a macro clock buffer whose pin is over CTS_PIN_SLEW, and fails over
 # the budgets CTS_LEAF_SLEW, CTS_PIN_SLEW, CTS_SKEW_BUDGET and CTS_BANK_BUDGET. The route
-# stage routes the trunks alone with M1 to M5 blocked outside pin access,
-# then the clock leaves, then the signals around the held clock nets. One
-# ECO then repairs slew, clock leaves and hold on the extraction.
+# stage routes the trunks alone with M1 to M5 blocked outside pin access, in
+# up to TRUNK_PASSES passes: each pass after the first takes up again the
+# trunks with shapes below M6 outside their own pin access, with only their
+# windows open. Then the clock leaves are routed, then the signals around
+# the held trunks. One ECO then repairs slew, clock leaves and hold on the
+# extraction.
 NEXT_BUILD           = $(BUILD)/next
 CTS_LEAF_REACH       = 20
 CTS_DRIVER_REACH     = 15
@@ -163,6 +166,7 @@ CTS_PIN_SLEW         = 55
 CTS_SKEW_BUDGET      = 70
 CTS_BANK_BUDGET      = 15
 GROUTE_SLEW_MARGIN   = 30
+TRUNK_PASSES         = 4
 
 # Sign-off and the own checks read the final views of FINAL_STAGE: the
 # closing ECO (eco-close), which follows the repair, trunk, slew and touch-up
@@ -182,7 +186,8 @@ BACKEND_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIA
   CLOCK_PIN_SLEW PIN_ACCESS_REACH ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLUSTER_REACH ECO_SLEW_MARGIN ECO_SLEW_TARGET ECO_WIRE_SCALE ECO_HOLD_MARGIN ECO_SKEW_TARGET \
   REPAIR_SLEW REPAIR_REACH REPAIR_BUFFER REPAIR_DRIVER_SIDE_LOADS REPAIR_CLOCK_SLEW REPAIR_HOLD_MARGIN REPAIR_REROUTE TRUNK_ECO_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK TRUNK_ECO_ROUNDS \
   SLEW_ECO_HOLD_TRUNKS SLEW_ECO_PLACE CLOSE_LEAF_REACH CLOSE_CORRIDOR CLOSE_END_GAP CLOSE_WIDE_GAP \
-  CTS_LEAF_REACH CTS_DRIVER_REACH CTS_LEAF_SPAN CTS_LEAF_SLEW CTS_LEAF_ROUNDS CTS_PIN_SLEW CTS_SKEW_BUDGET CTS_BANK_BUDGET GROUTE_SLEW_MARGIN
+  CTS_LEAF_REACH CTS_DRIVER_REACH CTS_LEAF_SPAN CTS_LEAF_SLEW CTS_LEAF_ROUNDS CTS_PIN_SLEW CTS_SKEW_BUDGET CTS_BANK_BUDGET GROUTE_SLEW_MARGIN \
+  TRUNK_PASSES
 export SDC_SHIFT $(BACKEND_SETTINGS)
 
 .PHONY: tree groute droute eco-timing cts route finish eco eco-leaves eco-repair eco-trunks eco-slew eco-touchup eco-close check-skew check-vt rules-report checks-selftest
@@ -380,13 +385,17 @@ groute: tree
 # Each step of the detailed route runs in a session of its own.
 droute: groute
 	BUILD=$(NEXT_BUILD) $(STAMP) droute --inputs $(NEXT_BUILD)/5_1_grt.odb flow/droute.tcl flow/clock_rules.tcl \
-	  --vars CLOCK_PORTS MIN_TRUNK_LAYER MAX_TRUNK_LAYER PIN_ACCESS_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK ROUTE_THREADS DETAILED_ROUTE_ITERATIONS \
+	  --vars CLOCK_PORTS MIN_TRUNK_LAYER MAX_TRUNK_LAYER PIN_ACCESS_REACH TRUNK_ECO_GAP TRUNK_ECO_STACK TRUNK_PASSES \
+	    ROUTE_THREADS DETAILED_ROUTE_ITERATIONS \
 	  --outputs $(NEXT_BUILD)/5_route.odb -- \
-	  sh -c 'env BUILD=$(NEXT_BUILD) ROUTE_STEP=trunks ROUTE_INPUT=$(NEXT_BUILD)/5_1_grt.odb ROUTE_OUTPUT=$(NEXT_BUILD)/5_2_trunks_1.odb \
-	      $(OPENROAD) -log $(NEXT_BUILD)/logs/5_2_trunks_1.log flow/droute.tcl \
-	    && env BUILD=$(NEXT_BUILD) ROUTE_STEP=trunks ROUTE_INPUT=$(NEXT_BUILD)/5_2_trunks_1.odb ROUTE_OUTPUT=$(NEXT_BUILD)/5_2_trunks.odb \
-	      $(OPENROAD) -log $(NEXT_BUILD)/logs/5_2_trunks.log flow/droute.tcl \
-	    && env BUILD=$(NEXT_BUILD) ROUTE_STEP=leaves ROUTE_INPUT=$(NEXT_BUILD)/5_2_trunks.odb ROUTE_OUTPUT=$(NEXT_BUILD)/5_3_clocks.odb \
+	  sh -c 'set -e; input=$(NEXT_BUILD)/5_1_grt.odb; \
+	    for pass in $$(seq 1 $(TRUNK_PASSES)); do \
+	      env BUILD=$(NEXT_BUILD) ROUTE_STEP=trunks ROUTE_INPUT=$$input ROUTE_OUTPUT=$(NEXT_BUILD)/5_2_trunks_$$pass.odb \
+	        $(OPENROAD) -log $(NEXT_BUILD)/logs/5_2_trunks_$$pass.log flow/droute.tcl; \
+	      input=$(NEXT_BUILD)/5_2_trunks_$$pass.odb; \
+	    done; \
+	    cp $$input $(NEXT_BUILD)/5_2_trunks.odb; \
+	    env BUILD=$(NEXT_BUILD) ROUTE_STEP=leaves ROUTE_INPUT=$(NEXT_BUILD)/5_2_trunks.odb ROUTE_OUTPUT=$(NEXT_BUILD)/5_3_clocks.odb \
 	      $(OPENROAD) -log $(NEXT_BUILD)/logs/5_3_clocks.log flow/droute.tcl \
 	    && env BUILD=$(NEXT_BUILD) ROUTE_STEP=signals ROUTE_INPUT=$(NEXT_BUILD)/5_3_clocks.odb ROUTE_OUTPUT=$(NEXT_BUILD)/5_route.odb \
 	      $(OPENROAD) -log $(NEXT_BUILD)/logs/5_route.log flow/droute.tcl'

@@ -46,26 +46,31 @@ switch $step {
   default { error "droute: unknown step $step" }
 }
 
+# A trunk step on a database whose trunks are routed takes up again only the
+# trunks with shapes below MIN_TRUNK_LAYER outside their own pin access, with
+# only their windows open. In the first step every trunk's windows are open
+# to every trunk, and a trunk can run below M6 through another trunk's
+# window.
+set ripped {}
+if {$step eq "trunks"} {
+  foreach net $trunks {
+    if {[$net getWire] ne "NULL" && [llength [low_shapes $net]] > 0} {
+      odb::dbWire_destroy [$net getWire]
+      lappend ripped $net
+    }
+  }
+}
+
 # The trunks are held as FIXED wiring once routed. The clock leaves, routed
 # ahead of the signals, stay free in the signal step: with them held too, a
 # trial on release 1.0's database kept 27 to 32 violations from the router's
 # fifth iteration on, where 1.0's single route had reached none.
-# A trunk step on a database whose trunks are routed takes up again only the
-# trunks with shapes below MIN_TRUNK_LAYER outside their own pin access: in
-# the first step every trunk's windows are open to every trunk, and a trunk
-# can run below M6 through another trunk's window.
 set held_count 0
 set aside_count 0
-set ripped 0
 set targets {}
 foreach net [$block getNets] {
   if {![routable $net]} {
     continue
-  }
-  if {$step eq "trunks" && [dict exists $trunk_set $net] && [$net getWire] ne "NULL"
-      && [llength [low_shapes $net]] > 0} {
-    odb::dbWire_destroy [$net getWire]
-    incr ripped
   }
   if {[$net getWire] ne "NULL"} {
     if {[dict exists $trunk_set $net]} {
@@ -105,7 +110,7 @@ if {$step eq "trunks"} {
   puts "Route $step: [llength $blockages] blockages on [llength $blocked_layers] layers outside\
         [llength $windows] windows of pin access"
 }
-puts "Route $step: [llength $targets] nets to route ($ripped taken up again), $held_count held as FIXED wiring,\
+puts "Route $step: [llength $targets] nets to route ([llength $ripped] taken up again), $held_count held as FIXED wiring,\
       $aside_count left for later"
 
 # ---------------------------------------------------------------------------
