@@ -146,6 +146,67 @@ set_case_analysis 0 [get_ports scan_en]
 report_state "buffers placed"
 
 
+# --- Hold buffers on setup paths ------------------------------------------------
+
+# A hold buffer of the earlier stages on a path below ECO_SETUP_MARGIN (ps,
+# slow corner) is taken out when the paths through it keep
+# REPAIR_HOLD_MARGIN of hold slack without its delay at the fast corner. In
+# run 31 an HB4xp67 from the hold repair gave 73 ps at SS on the path from
+# route-lookup way 0 to the tunnel's stage_flow[7], which still missed setup
+# by 17.9 ps after the flavour swaps, while its own hold slack was 73.1 ps.
+# The worst such buffer goes first, and timing is updated after each.
+proc buffer_delay_min {name} {
+  set in  [get_pins $name/A]
+  set out [get_pins $name/Y]
+  return [expr {max([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise],
+                    [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}]
+}
+set merged_nets {}
+while {1} {
+  set worst ""
+  set worst_setup $::env(ECO_SETUP_MARGIN)
+  foreach inst [$block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set setup [get_property [get_pins $name/Y] slack_max]
+    if {$setup >= $worst_setup} {
+      continue
+    }
+    set out_net [[$inst findITerm Y] getNet]
+    if {$out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} {
+      continue
+    }
+    set hold [get_property [get_pins $name/Y] slack_min]
+    if {$hold - [buffer_delay_min $name] < $::env(REPAIR_HOLD_MARGIN)} {
+      continue
+    }
+    set worst $inst
+    set worst_setup $setup
+  }
+  if {$worst eq ""} {
+    break
+  }
+  set name    [$worst getName]
+  set in_net  [[$worst findITerm A] getNet]
+  set out_net [[$worst findITerm Y] getNet]
+  puts [format "ECO hold buffer %s (%s): setup %.1f ps, hold %.1f ps, %.1f ps of delay at FF; taken out" \
+    $name [[$worst getMaster] getName] $worst_setup [get_property [get_pins $name/Y] slack_min] \
+    [buffer_delay_min $name]]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $worst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $worst
+  odb::dbNet_destroy $out_net
+  lappend merged_nets $in_net
+}
+puts "ECO hold buffers on setup paths: [llength $merged_nets] taken out"
+report_state "hold buffers taken out"
+
 # --- Clock leaves ------------------------------------------------------------
 
 # A leaf with a register clock pin over REPAIR_CLOCK_SLEW (ps, slow corner)
@@ -233,6 +294,9 @@ foreach inst [$block getInsts] {
       dict set changed_nets $net 1
     }
   }
+}
+foreach net $merged_nets {
+  dict set changed_nets $net 1
 }
 set destroyed 0
 foreach net [$block getNets] {
