@@ -330,14 +330,26 @@ def check_model(corner, path, reference):
 # ---------------------------------------------------------------------------
 
 def shift_setup(port, delay, source, target):
+    # Every table of the setup arc is shifted (rise and fall constraints),
+    # since the check compares the larger of them: run 31's views had the
+    # fall constraint above the rise, and a shift of the first table alone
+    # left the compared figure as it was.
     text = Path(source).read_text()
     start = text.find(f'pin("{port}")')
     arc = text.find("timing_type : setup_rising;", start)
-    values = re.compile(r'values\("([-0-9.]+)"\)').search(text, arc)
-    if start < 0 or arc < 0 or values is None:
+    if start < 0 or arc < 0:
         raise CheckError(f"parse {source}: no setup arc on {port}")
-    shifted = f'values("{float(values.group(1)) + delay:.5f}")'
-    Path(target).write_text(text[:values.start()] + shifted + text[values.end():])
+    end = text.find("timing_type", arc + 1)
+    if end < 0:
+        end = len(text)
+    pattern = re.compile(r'values\("([-0-9.]+)"\)')
+    tables = list(pattern.finditer(text, arc, end))
+    if not tables:
+        raise CheckError(f"parse {source}: no setup arc on {port}")
+    for values in reversed(tables):
+        shifted = f'values("{float(values.group(1)) + delay:.5f}")'
+        text = text[:values.start()] + shifted + text[values.end():]
+    Path(target).write_text(text)
 
 
 def main():
