@@ -412,8 +412,12 @@ listed below.
      - minor
      - Fixed in part before run 29. Each window is also limited to half the
        gap to the nearest pin of any other trunk. Run 29's trunk step still
-       left 34 shapes on 12 trunks, so this row stays open.
-     - droute log line "trunk shapes below M6" on run 29 (34 shapes)
+       left 34 shapes on 12 trunks. Fixed before run 34: the route stage
+       runs up to four trunk passes, each after the first taking up only
+       the trunks still below M6, with M1 to M5 blocked outside their own
+       windows and the other trunks held.
+     - droute log line "trunk shapes below M6" on run 29 (34 shapes) and
+       on run 34's passes (50, 14, 0); rules report on run 34's route-stage database (0 trunk exceptions)
    * - R41
      - The timing ECO grouped a slow leaf's registers within the slew
        repair's 10 um, so a leaf that the tree stage kept whole was split

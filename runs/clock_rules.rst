@@ -1,6 +1,6 @@
-==========================================
-Clock rules in their stages (runs 28 to 30)
-==========================================
+===========================================
+Clock rules in their stages (runs 28 to 34)
+===========================================
 
 1 Cause
 -------
@@ -327,3 +327,194 @@ that load their original's parent net and the 34 trunk shapes, have no fix
 yet. A copy sized for its group and fed so that its parent's load stays
 within the tree's budget, and a second pass over the failing trunks with
 only their own windows open, are the next attempts.
+
+8 Runs 31 to 34
+---------------
+
+Runs 31 to 34 start from run 29's placement, which equals release 1.0's,
+and each runs in a build folder of its own with the stamps of the stages
+to placement copied from run 29. Runs 31 and 34 take run 30's tree
+database with ``make -o tree``. Their figures are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Result
+   * - 31
+     - The global route (``2500fdd``) on run 30's tree, the route stage with
+       two trunk passes, the timing ECO, then the ECO again with the hold
+       buffer step (``bb12e2a``)
+     - Global route 4,180 s: setup -74.8 ps (TNS -251 ps), hold +10.2 ps, no
+       overflow. Route stage 5,107 s, 0 violations, 14 trunk shapes left.
+       Extraction: setup -54.5 ps, hold +12.0 ps. First ECO (1,472 s): 159
+       swaps, setup -17.9 ps. Second ECO (2,154 s): 4 hold buffers out, 121
+       swaps, setup +5.9 ps, hold +9.5 ps. Sign-off: SIGNOFF PASS; own
+       checks: skew check and rules report fail (below)
+   * - 32
+     - The global route with its hold repair on placement parasitics
+       (scratch change), on run 30's tree
+     - Stopped by a segmentation fault in the legalization after the hold
+       repair (2,516 s); not adopted
+   * - 33
+     - The tree stage without its setup repair, with the parent nets'
+       buffers upsized, then run 32's global route (scratch changes)
+     - Tree 738 s (run 30: 4,613 s) with the same clock figures; setup at
+       global route after its setup repair -48.0 ps (TNS -728 ps) against
+       run 31's -16.6 ps (TNS -135 ps); stopped by the same fault as run
+       32; not adopted
+   * - 34
+     - The route stage with up to four trunk passes (``1b47a00``) on run
+       31's global-route database, the timing ECO with the hold buffer
+       step (``bb12e2a``), sign-off and the own checks
+     - Route stage 6,863 s: trunk passes 50, 14, then 0 shapes below M6;
+       clock leaves and signals with no violation; the rules report on its
+       database has no exception.
+       Extraction: setup -54.4 ps, hold +12.0 ps. Timing ECO (1,499 s): the
+       same 4 hold buffers out, 0 router violations, no trunk shape below
+       M6, 129 swaps, setup +6.4 ps, hold +9.7 ps. Rules report on the ECO's views: no
+       exception (``runs/rules_report_run34.txt``); skew check: way 3's
+       SRAM clock pin 65.1 ps at SS, as in run 31.
+       Sign-off: SIGNOFF PASS (28 passed), setup +6.4 ps, hold +9.7 ps,
+       48,841 cells, 7,225 um2, 103.36 mW. Own checks: four-state, scan
+       shift (20 chains), views, Vt, rules report and every self-test
+       pass; the skew check fails on way 3 (65.1 ps at SS; skew 45.3 ps
+       at SS, list-bank spread 5.5 ps)
+
+The picture below is run 31's routed block after its second ECO, drawn by
+``flow/route_image.py`` from that ECO's final DEF (macros in grey, wires
+coloured by layer from M2 in blue to M7 in yellow).
+
+.. image:: run31_routed.png
+
+Tree stage of main. The tree stage of ``f16c72e``, the version in which
+repeated procedures moved to ``flow/clock_rules.tcl``, ran on run 29's
+placement beside run 31's global route (3,440 s with 6 threads). Its
+database is the same file as run 30's, byte for byte (SHA-256), and so are
+its clock figures. Runs 31 to 34 therefore stand for main's tree stage.
+
+Trunk passes. The first trunk pass of run 31 left 50 shapes below M6
+outside pin access on 15 trunks, all of them inside the window of another
+trunk's pin. A second pass on the database of the first took up only those
+15 trunks, with M1 to M5 blocked outside their own windows and every other
+trunk held as fixed wiring, and left 14 shapes on 2 trunks (the first-level
+nets of the descriptor clocks of contexts 16 and 23, each shape in the
+window of another of the 15). A third pass on those 2 left none, with no
+violation. On run 29's trunk database one such pass took 34 shapes on 12
+trunks to none. Each pass takes about 10 minutes with 12 threads, since the
+router visits the whole block however few nets it routes. A variant that
+took up in one pass only trunks whose pins lay 4 um or more from those of
+the others took 7, then 2 of the 15 trunks, and would have needed five or
+more passes; it was dropped. The route stage now runs up to four passes;
+one that finds nothing to take up only reads and writes the database.
+
+Setup after global route. In run 31 the global route's setup repair
+reached -16.6 ps (TNS -135 ps), and the hold repair, the slew repair after
+it and the legalization left -74.8 ps. On the route stage's extraction
+the worst path ran from route-lookup way 0's SRAM to the tunnel's
+``stage_flow[7]`` (-54.5 ps). It held an HB4xp67 hold buffer of 73 ps at
+SS, while the paths through that buffer had 73.1 ps of hold slack at FF.
+The flavour swaps of the first ECO took the other paths above 5 ps but
+left this one at -17.9 ps. The timing ECO now takes out a hold buffer that
+lies on a path below the ECO's setup margin when the paths through it keep
+the ECO's hold margin (5 ps) without its delay at FF, the worst buffer
+first, with timing updated after each. On run 31's route stage it took out
+four HB4xp67 (setup -54.5, -27.3, -0.1 and +0.7 ps; hold 50.5 to 83.5 ps;
+34 to 38 ps of delay at FF) and setup went from -54.5 to -22.1 ps before
+the swaps.
+
+Sign-off of run 31. ``signoff run signoff/mre.toml -D final=build/mre/next/eco
+-j 3 --out build/signoff/run31`` at ``bb12e2a`` on the second ECO's views
+ended SIGNOFF PASS mre: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults. Setup was +5.9 ps at SS and hold +9.5 ps, with
+7,225.2 um2 of cells (48,842 cells with the macros, without tap, fill and
+decap) and 103.36 mW. The own checks on the same views, run with
+``FINAL_STAGE=`` so that no stage was built again, gave:
+
+* four-state simulations of the RTL and the synthesized netlist, and their
+  self-test: pass;
+* views and their check: pass. The views self-test failed once: its arc
+  fault shifted only the first table of the setup arc on ``desc_valid``
+  (the rise constraint, 117.3 ps), while the check compares the larger of
+  rise and fall (157.8 ps), so the damaged copy read the same. The fault now
+  shifts every table of the arc, and the self-test rejects all four faults
+  (``f1b75d9``);
+* rules report: 14 clock-trunk exceptions (the two trunks that the route
+  stage's second pass left, since run 31 ran two passes), none for padding
+  or the reserved tracks;
+* ``check-skew``: ``SKEW-FAIL slow: slew 65.1 ps at
+  u_route_lookup.u_route_way3.u_macro/clk over the clock pin limit of 60
+  ps``. The tree stage had upsized way 3's buffer to BUFx12f for its 55 ps
+  budget; the extracted pin reads 65.1 ps, over the 1.08 ratio that release
+  1.0's macro pins gave.The rest of the check passed: skew
+  for clk 45.6 ps at SS, 39.9 at TT and 38.0 at FF, 13.1 ps at most for
+  apb_clk, list-bank spread 5.5 ps at most, the worst register clock pin
+  38.2 ps at SS and the worst gate clock pin 28.9 ps;
+* ``check-vt``: SLVT 4.1% of 48,828 standard cells (limit 25%), pass;
+* ``checks-selftest``: every check rejected its broken input;
+* ``check-scan-shift`` on the final netlist: 20 chains of 7,671 flops
+  traced and shifted, 20 passed; its self-test fails on chain 7 and only
+  there, pass. The scan chain list was copied from run 29's build folder,
+  whose placement is run 31's.
+
+``make signoff`` itself was not used for run 31: its own checks run in a
+sub-make, to which make does not pass ``-o``, and the sub-make began the
+tree stage again in that folder (its stamp came from run 30's commit). It
+was stopped before writing anything, and the checks were run with
+``FINAL_STAGE=``.
+
+Stage time. Samples of the running processes (a stack trace each minute)
+showed where the time goes. In run 31's global route the hold repair took
+about 45 of the 70 minutes for 71 buffers, since on global-route
+parasitics each buffer starts an incremental global route of the whole
+grid. In the tree stage the setup repair took about 35 of the 57 minutes.
+Two changes were tried, neither adopted:
+
+* Run 32 repaired hold on placement parasitics. The legalization that
+  followed stopped with a segmentation fault. A scratch session on run
+  31's global-route database then repaired hold on placement parasitics
+  inside the global router's incremental mode: it ran to the end in 12
+  minutes with 2,649 buffers, but the hold slack on global-route
+  parasitics stayed at -16.2 ps, since the placement estimate did not see
+  those paths' misses.
+* Run 33 left the setup repair out of the tree stage. The stage took 12
+  minutes, with the same clock figures. The global route's setup repair
+  then ended at -48.0 ps (TNS -728 ps) in place of -16.6 ps (TNS -135 ps)
+  and ran longer.
+
+Run 33 also tried the fix for the copies that load their original's
+parent net: a buffer driving a parent net whose latest load arrives more
+than 2 ps later than before the copies is upsized until the arrival is
+back. On the tree's placement estimates it upsized the buffers of three
+delay nets ahead of clock gates (7 to 12 ps late) but not the walker's
+node tree, whose arrival the estimate did not move, so it does not address
+run 29's case and was not adopted. A twin of run 33 without that step was
+stopped after its tree stage to free the cores.
+
+9 What was not run (runs 31 to 34)
+----------------------------------
+
+No run of these is a release run from an empty build folder. The release
+run (about 5.5 hours at the measured stage times: 16 minutes to placement,
+57 for the tree, 70 for the global route, about 95 for the route stage
+with its trunk passes, 28 for the ECO, 45 for sign-off and the own checks)
+did not fit in this session with the fixes above still to be tried. The
+stage times were measured with two or three runs sharing the machine's 15
+cores.
+
+Runs 31 and 34 ran in build folders seeded with run 29's placement and run
+30's tree, with ``make -o tree``, so each is a run of several commits:
+run 31's global route and route stage at ``2500fdd``, its ECO at
+``bb12e2a``; run 34's route stage at ``1b47a00`` (whose route inputs equal
+``bb12e2a``'s) and its ECO at ``bb12e2a``. Their sign-off and own checks
+were run on the ECO's views by hand, not through ``make signoff``, and
+``signoff run --release`` was not run. The fix for way 3's clock pin and
+for the copies on their parent nets, and a faster tree and global route,
+are still to be found: a macro clock buffer upsized on the extraction
+inside the timing ECO is the next attempt for the first.
+
+Run 34's sign-off was ``signoff run signoff/mre.toml -D final=build/mre/next/eco``
+in the checkout at ``bb12e2a``, and its own checks ran at ``f1b75d9`` with
+``FINAL_STAGE=``.

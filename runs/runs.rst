@@ -43,6 +43,10 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 28     route trials        6047422      --        --         --        --        27     --         --          `clock_rules`_
 29     GDS, sign-off       8d152ca      +7.9      0          +7.3      0         0      48,991     7,240       `clock_rules`_
 30     clock tree          bcafad7      -1.1      -1.7       +12.5     --        --     --         --          `clock_rules`_
+31     GDS, sign-off       bb12e2a      +5.9      0          +9.5      0         0      48,842     7,225       `clock_rules`_
+32     global route        (trial)      --        --         --        --        --     --         --          `clock_rules`_
+33     global route        (trial)      -48.0     -728       --        --        --     --         --          `clock_rules`_
+34     GDS, sign-off       bb12e2a      +6.4      0          +9.7      0         0      48,841     7,225       `clock_rules`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -92,7 +96,15 @@ from an empty build folder on a branch whose sign-off path is the new
 stages; its tree stage failed its own slew budget, and the run went on from
 that tree database through the timing ECO and sign-off (SIGNOFF PASS, with
 the own skew check and rules report failing). Run 30 is the tree stage with the macro buffers'
-slew step, on run 29's placement, stopped after the stage.
+slew step, on run 29's placement, stopped after the stage. Runs 31 to 34
+(same record, section 8) start from run 29's placement. Run 31 is the
+global route, the route stage with two trunk passes and the timing ECO on
+run 30's tree, its ECO run again with the hold-buffer step, and sign-off
+on that ECO's views. Runs 32 and 33 are trials of faster tree and global
+route stages, both stopped by a fault in the global route's legalization;
+run 33's figures are its setup repair's at global route. Run 34 is the
+route stage with up to four trunk passes on run 31's global-route
+database, then the timing ECO, sign-off and the own checks.
 From run 14 on, cells are standard cells without tap, fill or decap
 in the final database, and area is sign-off's cell area.
 

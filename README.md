@@ -70,29 +70,44 @@ path and build under `build/mre/next`; main still signs off release 1.0.
 * `make groute` routes globally, repairs slew with a 30% margin and scan
   enable freed, then setup and hold, and routes the trunks' guides again on
   M6 and M7 alone.
-* `make droute` routes in detail in three sessions: the trunks alone, with
-  M1 to M5 blocked outside their windows of pin access; the clock leaves
-  around the trunks held as fixed wiring; then the signals.
-* `make eco-timing` repairs slew, clock leaves and hold on the route stage's
-  extraction, routes the changed nets with the clock nets held, and swaps
-  cell flavours.
+* `make droute` routes in detail, one session a step: the trunks alone,
+  with M1 to M5 blocked outside their windows of pin access, in up to four
+  passes, each after the first taking up the trunks still below M6 with
+  only their own windows open; the clock leaves around the trunks held as
+  fixed wiring; then the signals.
+* `make eco-timing` repairs slew on the route stage's extraction, takes out
+  hold buffers that sit on paths below the setup margin where hold allows,
+  repairs clock leaves and hold, routes the changed nets with the clock
+  nets held, and swaps cell flavours.
 
 The margins were derived from release 1.0's databases (run record "Clock
-rules in their stages"). Runs 28 to 30 tried the stages, and the release
-run from an empty build folder is still to be made. Run 29 went from an
-empty build folder through the new stages to sign-off (its tree stage
-failed its own check, and the run went on from that database), which gave
-SIGNOFF
-PASS (28 passed) with setup +7.9 ps and hold +7.3 ps at FF after one ECO,
-but the own skew check failed on one SRAM clock pin (69.4 ps at SS) and the
-rules report on 34 trunk shapes below M6. Run 30's tree stage met every clock budget on
-its own estimates (register clock pins 35.7 ps at SS where 1.0's tree gave
-up to 106 ps, skew 48.8 ps, list-bank spread 6.6 ps). Run 29's route stage
-left 34 clock-trunk shapes below M6 (2,517 in 1.0's route stage, run 14)
-and read -51.8 ps of setup at global route, 27 ps worse than 1.0's. Its
-detailed route ended with no violation, and on its extraction no register
-clock pin was over 58 ps at SS (38.9 ps at worst, 155 ps in 1.0's route
-stage), so the timing ECO had no clock leaf to repair.
+rules in their stages"). Runs 28 to 34 tried the stages; the release run
+from an empty build folder is still to be made.
+
+* Run 29 went from an empty build folder through the new stages to
+  SIGNOFF PASS, but its skew check failed on way 3's SRAM clock pin
+  (69.4 ps at SS) and its rules report on 34 trunk shapes below M6.
+* Run 30's tree stage met every clock budget on its own estimates
+  (register clock pins 35.7 ps at SS where 1.0's tree gave up to 106 ps,
+  skew 48.8 ps, list-bank spread 6.6 ps). Main's tree stage rebuilds that
+  database byte for byte.
+* Run 31 routed run 30's tree. With the ECO's new hold-buffer step it
+  gave **SIGNOFF PASS** (28 passed; setup +5.9 ps at SS, hold +9.5 ps,
+  48,842 cells, 7,225 um2, 103.4 mW), at `bb12e2a`. Two own checks failed:
+  the skew check on way 3's SRAM clock pin (65.1 ps at SS, limit 60) and
+  the rules report on 14 trunk shapes, left because run 31 ran only two
+  trunk passes.
+* Run 34 took run 31's global-route database through the route stage with
+  up to four trunk passes and the same ECO: setup +6.4 ps, hold +9.7 ps on
+  the ECO's extraction, and a rules report with no exception
+  (`runs/rules_report_run34.txt`). It gave **SIGNOFF PASS** (28 passed),
+  and every own check passed but the skew check, which fails on way 3 as
+  run 31's does. It is the nearest to release 1.1 so far, but not a
+  release run: it started from run 29's placement and run 30's tree in a
+  seeded build folder.
+
+The run record "Clock rules in their stages" holds these runs, the stage
+times and the trials that were not adopted.
 
 ## Targets and results
 
@@ -153,11 +168,13 @@ runs at about 0.6 descriptors per cycle, and a walk-limit copy can wait for
 credit (specification, section 17).
 
 Also open: release 1.1, whose stages are not yet on the sign-off path
-(section "Release 1.1 (in progress)"). Its tree stage spreads a leaf's
-driver copies onto the parent net, which slowed the walker's node tree at
-global route, and its trunk step leaves 34 trunk shapes below M6; neither
-has a fix yet. Run 30's tree stage removes run 29's slow SRAM clock pin,
-but was not routed.
+(section "Release 1.1 (in progress)"). No release run from an empty build
+folder has been made. Way 3's SRAM clock pin reads 65.1 ps at SS once
+extracted (limit 60), though the tree stage held it to 55 ps on its
+estimate. The copies that load their original's parent net have no fix.
+The release run would take about 5.5 hours at the measured stage times,
+since the tree's setup repair and the global route's hold repair take
+most of their stages.
 
 The sign-off path ends in six ECO stages on run 14's routed database, each
 on the final views of the one before (run records "Leaf ECO with trunk
@@ -250,7 +267,7 @@ Only SIGNOFF PASS from `signoff run signoff/mre.toml` signs the block off.
 | `make eco-trunks` | the trunk ECO on the repair ECO's final database (failing trunks routed again in rounds, one OpenROAD session each, then the unrouted signal nets), under `build/mre/eco_trunks` |
 | `make eco-slew`, `make eco-touchup` | slew, clock-leaf and hold repair after the trunk ECO, under `build/mre/eco_slew` and `build/mre/eco_touchup` |
 | `make eco-close` | the closing ECO on the touch-up ECO's final views (slow leaves' drivers moved, the failing trunks routed again with the other clock nets held as FIXED wiring and the free M5 tracks blocked along them), under `build/mre/eco_close`: the final views |
-| `make tree`, `make groute`, `make droute`, `make eco-timing` | the stages of release 1.1 under `build/mre/next`: clock tree with the leaf rules, global route and repair, detailed route in three sessions with final views, and the timing ECO with its final views under `build/mre/next/eco`; not on the sign-off path |
+| `make tree`, `make groute`, `make droute`, `make eco-timing` | the stages of release 1.1 under `build/mre/next`: clock tree with the leaf rules, global route and repair, detailed route in one session a step (up to four trunk passes, clock leaves, signals) with final views, and the timing ECO with its final views under `build/mre/next/eco`; not on the sign-off path |
 | `make views` | the hand-off views from the final database (`build/mre/eco_close`) into `build/mre/views`: GDS, netlists with and without supplies, SDC per mode, SPEF, LEF abstract with the reserved tracks open, Liberty at SS, TT and FF |
 | `make rules-report` | the manufacturability rules report on the final database (`runs/rules_report_release.txt` is run 27's) |
 | `make signoff-checks` | the own checks on the final layout (skew and clock slew, Vt mix, rules report, four-state and scan-shift simulations, the views check) and their self-tests |
