@@ -250,6 +250,58 @@ foreach leaf [leaf_nets $block] {
         [llength $groups] groups"
 }
 puts "ECO clock leaves: $made driver copies, $moved drivers moved"
+
+# --- Macro clock pins ----------------------------------------------------------
+
+# A macro clock pin over REPAIR_CLOCK_SLEW (ps, slow corner) gets its driver
+# moved beside the pin, just outside the macro edge that the pin lies on. In
+# run 34 way 3's pin read 65.1 ps behind a BUFx12f 25 um away, where the tree
+# stage's estimate had read 55 ps: the leaf was routed over M2 to M5 in a
+# wire of 1.0 kohm, and a larger driver does not shorten it.
+set edge_gap $dbu
+set macro_moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin_term [$inst findITerm clk]
+  set slew [term_slew $pin_term]
+  if {$slew <= $::env(REPAIR_CLOCK_SLEW)} {
+    continue
+  }
+  set net [$pin_term getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1} {
+    error "ECO macro clock pin [$pin_term getName]: [format %.1f $slew] ps, and its net\
+           [$net getName] is not a leaf of its own"
+  }
+  set pin_box [$pin_term getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$inst getBBox]
+  set side [lindex [lsort -integer -index 0 [list \
+    [list [expr {$px - [$box xMin]}] left] [list [expr {[$box xMax] - $px}] right] \
+    [list [expr {$py - [$box yMin]}] bottom] [list [expr {[$box yMax] - $py}] top]]] 0 1]
+  switch $side {
+    left   { set px [expr {[$box xMin] - $edge_gap}] }
+    right  { set px [expr {[$box xMax] + $edge_gap}] }
+    bottom { set py [expr {[$box yMin] - $edge_gap}] }
+    top    { set py [expr {[$box yMax] + $edge_gap}] }
+  }
+  place_centred [$driver getInst] $px $py
+  incr macro_moved
+  puts "ECO macro clock pin [$pin_term getName]: [format %.1f $slew] ps, driver\
+        [[$driver getInst] getName] moved to its $side edge"
+}
+puts "ECO macro clock pins: $macro_moved drivers moved"
 global_connect
 
 # --- Hold ------------------------------------------------------------------
