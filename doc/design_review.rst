@@ -18,7 +18,8 @@ list-bank or next-hop access and the standby register behind the switch
 register, and the second change fixes row R24. Rows R35 to R42 come from a review of
 the clock rules that release 1.1 moves into the clock-tree and route
 stages, worked from the clocking and floorplan sections of the
-specification and the changed scripts alone.
+specification and the changed scripts alone. Row R43 was found by the skew
+check of run 34.
 
 Bench runs are named by their plusarg (``+test=NAME``). The findings are
 listed below.
@@ -374,8 +375,9 @@ listed below.
      - The ECO counts the trunk shapes below M6 outside pin access after
        its route, and the rules report fails on any. Routing changed trunks
        through the route stage's trunk step is the fix if one appears.
-     - ECO log of run 29, which changed no clock net, so not yet shown;
-       ``make rules-report``
+     - ECO log of run 35, whose macro clock driver move took the wire off
+       its trunk: 0 trunk shapes below M6 after the ECO's route;
+       ``make rules-report`` on runs 35 and 36
    * - R37
      - A context's gated counter field, twelve registers 34 um long in two
        groups, gets a copy of its clock gate on the same CLK, ENA and SE
@@ -435,3 +437,18 @@ listed below.
      - none
      - No change.
      - droute log line "Route signals end" and sign-off DRC on run 29
+   * - R43
+     - An SRAM clock pin on a leaf of its own. The tree stage reads its
+       slew on placement estimates, while the router may take the leaf
+       over M2 to M5 around the macro's corner. Run 34's way 3 pin read
+       55 ps on the estimate and 65.1 ps extracted, behind a BUFx12f
+       25 um away, in a wire of 1.0 kohm that a larger driver does not
+       shorten.
+     - serious
+     - Fixed in the timing ECO. A macro clock pin over 58 ps at SS on the
+       extraction gets its driver moved beside the pin, outside the macro
+       edge that the pin lies on, and the driver's trunk is routed again
+       on M6 and M7. The moved arrival is timed by the ECO's own hold
+       repair and swaps, and by sign-off.
+     - ``make check-skew`` on runs 35 and 36 (way 3: 28.1 ps at SS in run
+       35)

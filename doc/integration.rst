@@ -18,11 +18,11 @@ fixed at RTL freeze, and its width and height are each 0.032 um plus a
 multiple of 0.256 um. Signals route on M1 to M7, and M8 and M9 carry only the
 block's supply.
 
-Figures marked *run 27* were measured on the final database of run 27, the
-release run of release 1.0 (``build/mre/eco_close``, ``make signoff`` from a
-clean checkout of commit ``fb60dc6``), which ends SIGNOFF PASS and passes
-the release bars, with its own checks, views and view check. Its rules
-report finds no exception.
+Figures marked *run 36* were measured on the final database of run 36, the
+release run of release 1.1 (``build/mre/eco``, ``make signoff`` from a
+clean checkout of commit ``ac36651`` with an empty build folder), which
+ends SIGNOFF PASS and passes the release bars, with its own checks, views
+and view check. Its rules report finds no exception.
 
 2 Hand-off views
 ----------------
@@ -136,7 +136,7 @@ Clock          ``func``     ``shift``    Pin
 ``apb_clk``    100 MHz      100 MHz      M5, north edge
 =============  ===========  ===========  ==============================
 
-The insertion delay from each clock pin to the block's registers in run 27
+The insertion delay from each clock pin to the block's registers in run 36
 is listed below for the rising edge. The mean is sign-off's mean arrival at
 the registers, measured with 5% on-chip variation. The range is the
 earliest and latest arrival at the registers and macro clock pins, each
@@ -147,14 +147,14 @@ reads them in ``func``.
 Corner  ``clk``     ``clk`` range        ``apb_clk``  ``apb_clk`` range
         mean (ps)   (ps)                 mean (ps)    (ps)
 ======  ==========  ===================  ===========  ===================
-SS      262         235 to 292             193          187 to 200
-TT      196         175 to 223             143          137 to 148
-FF      159         141 to 185             116          109 to 121
+SS      262         244 to 289             187          183 to 196
+TT      196         181 to 221             139          135 to 146
+FF      159         146 to 184             113          109 to 119
 ======  ==========  ===================  ===========  ===================
 
 The top's clock tree must allow for this delay. The skew over the block's
-own registers and macros in run 27 is 56.6 ps at SS, 47.6 ps at TT and
-44.0 ps at FF for ``clk`` (12.5 ps at most for ``apb_clk``), against the
+own registers and macros in run 36 is 45.3 ps at SS, 39.7 ps at TT and
+37.8 ps at FF for ``clk`` (13.1 ps at most for ``apb_clk``), against the
 specification's 80 ps.
 
 5 Port budgets
@@ -260,7 +260,7 @@ track is left open over the whole block. The opening is 0.096 um wide and
 centred on the track (from 0.048 um below the center to 0.048 um above it on
 M6, and likewise left and right on M7). That is the track's 0.032 um wire
 with 0.032 um of spacing to the block's wires on the neighbouring tracks. No
-shape of the block reaches into an opening in run 27 (its rules report and
+shape of the block reaches into an opening in run 36 (its rules report and
 views check).
 
 9.2 Supply pins and IR drop
@@ -271,15 +271,15 @@ north to south, 1.6 um wide, and alternate so that each net repeats every
 5.12 um. Each strap is centred between two reserved M7 tracks. The chip's
 grid must connect to every strap. M8 and M9 carry no signal.
 
-Sign-off of run 27 measured the figures below at the workload's power, with
+Sign-off of run 36 measured the figures below at the workload's power, with
 the grid fed at the block's own M9 pins.
 
 ===================================  ===============
-Figure                               Run 27
+Figure                               Run 36
 ===================================  ===============
 static IR drop                       2.00% (14.0 mV)
 share of the 3% limit per rail       67%
-power at the workload                103.3 mW
+power at the workload                103.4 mW
 power of the SRAM macros             39.5 mW (89.5 mW)
 ===================================  ===============
 
@@ -339,11 +339,11 @@ used.
 
 The limitations that the chip team should know are listed below.
 
-* The clock-trunk rule holds in run 27 because the closing ECO blocked M5
-  along the trunks that still left M6 and M7 and routed them again with
-  every other clock net held. A later change to the clock tree or to a
-  trunk's neighbourhood needs the rules report again (``make
-  rules-report``).
+* The clock-trunk rule holds in run 36 because the route stage routes the
+  trunks alone, with M1 to M5 blocked outside their windows of pin access,
+  before any signal net, and then holds them as fixed wiring. A later
+  change to the clock tree or to a trunk's neighbourhood needs the rules
+  report again (``make rules-report``).
 * A node that meets the walk limit and parks for lack of an output slot
   resumes only when its port has credit, although the walk-limit copy takes
   none. This weakness is open.

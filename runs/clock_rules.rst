@@ -518,3 +518,6 @@ inside the timing ECO is the next attempt for the first.
 Run 34's sign-off was ``signoff run signoff/mre.toml -D final=build/mre/next/eco``
 in the checkout at ``bb12e2a``, and its own checks ran at ``f1b75d9`` with
 ``FINAL_STAGE=``.
+
+The fix for way 3's clock pin (run 35) and the release run (run 36) are
+in the run record "Release 1.1".

@@ -47,6 +47,8 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 32     global route        (trial)      --        --         --        --        --     --         --          `clock_rules`_
 33     global route        (trial)      -48.0     -728       --        --        --     --         --          `clock_rules`_
 34     GDS, sign-off       bb12e2a      +6.4      0          +9.7      0         0      48,841     7,225       `clock_rules`_
+35     ECO on 34           ac36651      +6.4      0          +9.7      --        0      48,827     7,225       `release_1_1`_
+36     GDS, sign-off       ac36651      +6.4      0          +9.7      0         0      48,827     7,225       `release_1_1`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -104,9 +106,16 @@ on that ECO's views. Runs 32 and 33 are trials of faster tree and global
 route stages, both stopped by a fault in the global route's legalization;
 run 33's figures are its setup repair's at global route. Run 34 is the
 route stage with up to four trunk passes on run 31's global-route
-database, then the timing ECO, sign-off and the own checks.
+database, then the timing ECO, sign-off and the own checks. Run 35 is
+the timing ECO with its macro clock-pin step on run 34's route-stage
+database, judged by a sign-off run and four own checks (run record
+"Release 1.1"). Run 36 is the release run of release 1.1, ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of ``ac36651`` with an empty
+build folder, and the release bars.
 From run 14 on, cells are standard cells without tap, fill or decap
-in the final database, and area is sign-off's cell area.
+in the final database, and area is sign-off's cell area. Rows 31 and 34
+count the 14 SRAM macros with them (run 31's Vt check counts 48,828
+standard cells).
 
 Cells are standard cells without tap, fill or decap. Runs 5 to 7 time
 propagated clocks; runs 5 and 6 use placement and global-route estimates,
@@ -135,3 +144,4 @@ standard cells and 12,640 um2 of macros in a core of 215.460 x 153.630 um.
 .. _trunk_eco: trunk_eco.rst
 .. _close_eco: close_eco.rst
 .. _clock_rules: clock_rules.rst
+.. _release_1_1: release_1_1.rst

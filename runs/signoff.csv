@@ -3,16 +3,16 @@ mre,bench_copies_per_kcycle,1000
 mre,bench_first_copy_cycles,9
 mre,bench_single_node_rate_pct,100
 mre,bench_table_wait_max_ns,50
-mre,cell_area_um2,7189.3
+mre,cell_area_um2,7225.03
 mre,core_area_um2,33250.8
 mre,die_area_um2,34088.1
 mre,excepted_endpoints,6592
 mre,exceptions,12
-mre,hold_slack_ns,0.006271
+mre,hold_slack_ns,0.009704
 mre,max_delays_ns,1
 mre,period_ns,1
-mre,power_mw,103.272
-mre,setup_slack_ns,0.008912
+mre,power_mw,103.353
+mre,setup_slack_ns,0.006423
 mre,synth_cells,34797
-mre,timed_endpoints,34936
-mre,wire_length_um,585244
+mre,timed_endpoints,34944
+mre,wire_length_um,575528
