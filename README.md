@@ -23,13 +23,18 @@ supply mesh and the cells are left out.
 Release 1.1 is tag `v1.1`. Its release run, run 36, was `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit `ac36651` with an
 empty build folder, at the default thread counts (6, and 12 in detailed
-routing). It took 6 h 32 min (23,536 s) from an empty folder to the end of the own
-checks. The commits after `ac36651` up to the tag change only the
+routing). It took 6 h 32 min (23,536 s) from an empty folder to the end
+of the own checks. The commits after `ac36651` up to the tag change only the
 documents and the records under `runs/`, and the figures below come from
 run 36.
 
 * `make signoff`: **SIGNOFF PASS**, "27 passed; not applicable: lock,
-  frozen, antenna, rebuilt, levels, faults, record"; every own check passed: skew and clock slew (clk 45.3 ps at SS, list-bank spread 5.2 ps at SS, worst clock pin 53.2 ps), Vt mix (SLVT 4.1%), rules report (no exception), four-state simulation of RTL and netlist, scan shift of all 20 chains through the final netlist, the views and their check, and every self-test.
+  frozen, antenna, rebuilt, levels, faults, record". Every own check
+  passed: skew and clock slew (clk 45.3 ps at SS, list-bank spread 5.2 ps
+  at SS, worst clock pin 53.2 ps), Vt mix (SLVT 4.1%), the rules report
+  (no exception), four-state simulation of RTL and netlist, scan shift of
+  all 20 chains through the final netlist, the views and their check, and
+  every self-test.
 * `signoff run signoff/mre.toml -D final=build/mre/eco --release`:
   **SIGNOFF PASS**, "28 passed; not applicable: lock, frozen, antenna,
   rebuilt, levels, faults", with the release bars applied. It ran beside
@@ -117,9 +122,10 @@ Weaknesses:
   3's pin read 65.1 ps extracted against 55 ps on the estimate; the ECO
   now moves such a pin's driver beside it (run record "Release 1.1",
   section 3).
-* Two clock-tree repairs take most of the run time: the tree stage's
-  setup repair and the global route's hold repair, which starts an
-  incremental global route for each buffer (run record "Clock rules in
+* The release run took 6 h 32 min, twice the three hours aimed at. Two
+  timing repairs take most of it: the tree stage's setup repair and the
+  global route's hold repair, which starts an incremental global route
+  for each buffer (run record "Clock rules in
   their stages", section 8). Two faster variants were tried and dropped.
 * Driver copies that load their original's parent net have no fix of
   their own; the timing ECO closed setup in runs 31 to 36 regardless.
