@@ -326,6 +326,7 @@ module mre #(
     .port_credit_next (port_credit_next),
     .context_active   (context_active),
     .context_parked   (context_parked),
+    .context_at_limit (context_at_limit),
     .context_port     (context_port),
     .context_pointer  (context_pointer),
     .context_wait     (context_wait),

@@ -18,6 +18,7 @@ module mre_scheduler #(
 
   input  logic [WALK_CONTEXTS-1:0]                    context_active,
   input  logic [WALK_CONTEXTS-1:0]                    context_parked,
+  input  logic [WALK_CONTEXTS-1:0]                    context_at_limit,
   input  logic [WALK_CONTEXTS-1:0][4:0]               context_port,
   input  logic [WALK_CONTEXTS-1:0][10:0]              context_pointer,
   input  logic [WALK_CONTEXTS-1:0][WALK_CONTEXTS-1:0] context_wait,
@@ -127,8 +128,9 @@ module mre_scheduler #(
     assign in_standby[slot]  = standby_valid & (standby_context == CONTEXT_BITS'(slot));
     assign node_ending[slot] = in_node[slot] & node_last;
 
+    // A context parked at the walk limit resumes for its walk-limit copy, which takes no credit
     assign candidate[slot] = context_active[slot] & ~in_read[slot] & ~in_node[slot] & ~in_switch[slot] & ~in_standby[slot]
-                           & (~context_parked[slot] | port_credit[context_port[slot]]);
+                           & (~context_parked[slot] | port_credit[context_port[slot]] | context_at_limit[slot]);
 
     // A context whose last node sits in the node register ends at this edge unless it parks.
     // If it parks, the read behind it is discarded and the follower dropped.

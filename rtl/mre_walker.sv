@@ -75,6 +75,8 @@ module mre_walker #(
 
   logic             gap_allowed;
   logic             gap;
+  logic             slot_wait;
+  logic             park_slot;
   logic             park;
   logic             stop;
   logic             leader_last_seen;
@@ -104,12 +106,16 @@ module mre_walker #(
 
   // Two gaps in a row would lose the walk position that the node register holds
   assign gap_allowed = ~(gap_q & node_valid & ~node_last);
-  assign gap_cpu     = gap_allowed & cpu_pending & slot_free;
-  assign gap         = gap_cpu | (gap_allowed & (list_request | next_hop_request));
+
+  // After a node parked for want of an output slot, a CPU copy takes a slot only while
+  // two are free, until a node commits. The last free slot is then left to the walk.
+  assign gap_cpu = gap_allowed & cpu_pending & (slot_wait ? two_slots_free : slot_free);
+  assign gap     = gap_cpu | (gap_allowed & (list_request | next_hop_request));
 
   // A CPU copy and a node copy can reserve at the same edge. The node then needs a second free slot.
-  assign park = node_valid & (~slot_free | (gap_cpu & ~two_slots_free) | (~node_limit & ~node_credit));
-  assign stop = park | (node_valid & node_limit);
+  assign park_slot = node_valid & (~slot_free | (gap_cpu & ~two_slots_free));
+  assign park      = park_slot | (node_valid & ~node_limit & ~node_credit);
+  assign stop      = park | (node_valid & node_limit);
 
   // ===========================================================================
   // Address source
@@ -230,10 +236,12 @@ module mre_walker #(
       gap_q      <= 1'b0;
       read_valid <= 1'b0;
       read_cpu   <= 1'b0;
+      slot_wait  <= 1'b0;
     end else begin
       gap_q      <= gap;
       read_valid <= walk_read;
       read_cpu   <= gap_cpu;
+      slot_wait  <= park_slot | (slot_wait & ~commit_valid);
     end
   end
 
