@@ -24,9 +24,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The fakeram macros get a 10% derate because their Liberty has only a
-# typical view.
+# typical view: their delays, and their setup and hold checks, each in the
+# pessimistic direction (the early factor scales the hold check).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_*]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_*]
 
 # --- Mode ------------------------------------------------------------------
 
