@@ -49,7 +49,12 @@ MAX_TRUNK_LAYER      = M7
 ROUTING_ADJUSTMENTS  = M2 0.2 M3 0.2 M4 0.15 M5 0.15 M6 0 M7 0
 CONGESTION_ITERATIONS = 30
 ROUTE_SETUP_MARGIN   = 40
-ROUTE_HOLD_MARGIN    = 30
+# The global route repairs hold to 10 ps, not to the up to 27.7 ps that
+# hold lost from global-route estimates to extraction in release 1.0: with
+# 30 ps its repair tried each of about 4,400 endpoints at a global-route
+# update per try (run record "Setup margin and stage time after release
+# 1.1", section 6). The timing ECO repairs hold on the extraction.
+ROUTE_HOLD_MARGIN    = 10
 GROUTE_SLEW_MARGIN   = 30
 ROUTE_THREADS        = 12
 DETAILED_ROUTE_ITERATIONS = 24
