@@ -10,16 +10,15 @@ it: ordinary operation, limits and mode changes, and budgets. Every fault
 below was shown with a failing case. The fixes of rows R1 to R18 are part of
 the MRE specification. Rows R19 to R23 were found by a second reading of the
 plan, and all five were fixed in the design before the RTL was written. Rows
-R24 to R26 are weaknesses of the built design, each either accepted with a
-reason or left open. Rows R27 and R28 were found in the layout runs, and
-their fixes change the floorplan and power grid of the plan. Rows R29 to R34
-come from a review of two later changes, the bound on the wait of an APB
+R24 to R26 are weaknesses of the built design. R26 is accepted with a reason,
+and a later change fixes R25. Rows R27 and R28 were found in the layout runs,
+and their fixes change the floorplan and power grid of the plan. Rows R29 to
+R34 come from a review of two later changes, the bound on the wait of an APB
 list-bank or next-hop access and the standby register behind the switch
-register, and the second change fixes row R24. Rows R35 to R42 come from a review of
-the clock rules that release 1.1 moves into the clock-tree and route
-stages, worked from the clocking and floorplan sections of the
-specification and the changed scripts alone. Row R43 was found by the skew
-check of run 34.
+register, and the second change fixes row R24. Rows R35 to R42 come from a
+review of the clock rules that release 1.1 moves into the clock-tree and route
+stages, worked from the clocking and floorplan sections of the specification
+and the changed scripts alone. Row R43 was found by the skew check of run 34.
 
 Bench runs are named by their plusarg (``+test=NAME``). The findings are
 listed below.
@@ -221,10 +220,10 @@ listed below.
        gets credit, although the walk-limit copy takes none, so the copy and
        the later descriptors of the flow wait.
      - minor
-     - Open. No copy is lost or repeated, and the wait ends when the port
-       gets credit.
-     - ``+test=loop`` covers the walk limit under credit stalls. The delayed
-       resume itself is not checked.
+     - Fixed in the design. A context parked at the walk limit is eligible
+       whatever the credit of its port (MRE specification, section 6.4).
+     - ``+test=loop`` covers the walk limit under credit stalls. The resume
+       without credit itself is not checked.
    * - R26
      - ``apb_rst_n`` falls at the edge at which a clk-domain request rises.
        The request reaches ``clk`` and the entry is written, but the APB

@@ -209,10 +209,12 @@ Reset           Minimum time low
 ``apb_rst_n``   4 ``apb_clk`` cycles
 ==============  =====================================================
 
+The lengths hold for ``clk`` at 1.0 GHz with ``apb_clk`` at 100 MHz or slower.
 The ``rst_n`` length lets the APB side see the reset and finish any pending
-request before the ``clk`` side leaves reset, as derived in the MRE
-specification, section 16.4. Header edit is in the ``clk`` reset domain. It
-must advertise its credits again after ``rst_n`` is released, because every
+request before the ``clk`` side leaves reset, and the ``apb_rst_n`` length
+lets the ``clk`` side end an access that the reset cut off, as derived in the
+MRE specification, section 16.4. Header edit is in the ``clk`` reset domain.
+It must advertise its credits again after ``rst_n`` is released, because every
 credit counter is 0 after the reset. The tables keep their contents through
 both resets. The behaviour at each port is given in the MRE ports and
 registers document, section 7.
@@ -220,11 +222,11 @@ registers document, section 7.
 7 Metadata feedthrough
 ----------------------
 
-``meta_out_valid`` and ``meta_out_data`` equal ``meta_in_valid`` and
-``meta_in_data`` as sampled two ``clk`` edges earlier. The two flop stages
-have no reset and no enable, so the bus passes in every cycle, during either
-reset too, and its value in the first two cycles after power-up is unknown.
-The input and the output each have a budget of 550 ps.
+``meta_out_valid`` and ``meta_out_data`` sampled at any ``clk`` edge equal
+``meta_in_valid`` and ``meta_in_data`` sampled two edges earlier. The two flop
+stages have no reset and no enable, so the bus passes in every cycle, during
+either reset too, and its value in the first two cycles after power-up is
+unknown. The input and the output each have a budget of 550 ps.
 
 8 Scan
 ------
@@ -351,9 +353,6 @@ The limitations that the chip team should know are listed below.
   before any signal net, and then holds them as fixed wiring. A later
   change to the clock tree or to a trunk's neighbourhood needs the rules
   report again (``make rules-report``).
-* A node that meets the walk limit and parks for lack of an output slot
-  resumes only when its port has credit, although the walk-limit copy takes
-  none. This weakness is open.
 * The fence can stay busy for as long as credit is withheld from a port on
   which a marked context is parked.
 * The peer must never have more than 255 credits outstanding on one port.

@@ -242,11 +242,13 @@ Both interfaces use valid and ready. A transfer takes place at every edge at
 which valid and ready are both high, and at no other edge.
 
 ``desc_ready`` is a register and does not depend on ``desc_valid`` in the same
-cycle. The parser may raise or drop ``desc_valid`` at any edge. The engine accepts
-one descriptor per cycle into a two-entry skid buffer. A descriptor waits in
-that buffer while no walk context or no CPU-queue entry is free, and for one
-edge whenever an APB route or tunnel access takes its table. ``desc_ready`` is
-low while the buffer is full.
+cycle. The parser may raise or drop ``desc_valid`` at any edge. The engine
+accepts one descriptor per cycle into a two-entry skid buffer. A descriptor
+waits in that buffer while no walk context or no CPU-queue entry is free, and
+for one edge whenever an APB route or tunnel access takes its table.
+``desc_ready`` is low while the buffer is full. Contexts are taken in
+descriptor order, so the descriptors of one flow that waits for credit can
+hold every context, and later descriptors of every flow then wait.
 
 ``copy_valid`` and ``copy_data`` come from registers. Once ``copy_valid`` is
 high it stays high, with ``copy_data`` unchanged, until the copy is
@@ -277,11 +279,10 @@ the peer advertises its credits again after ``rst_n`` is released.
 5 Metadata feedthrough
 ----------------------
 
-``meta_out_valid`` and ``meta_out_data`` after any edge equal
-``meta_in_valid`` and ``meta_in_data`` as sampled two edges earlier. This
-holds in every cycle, during either reset too, because the two stages have no
-reset and no enable. Their value in the first two cycles after power-up is
-unknown.
+``meta_out_valid`` and ``meta_out_data`` sampled at any edge equal
+``meta_in_valid`` and ``meta_in_data`` sampled two edges earlier. This holds
+in every cycle, during either reset too, because the two stages have no reset
+and no enable. Their value in the first two cycles after power-up is unknown.
 
 6 APB slave
 -----------
@@ -337,6 +338,8 @@ latest the third ``apb_clk`` edge after the acknowledge rises. At the nominal
 clocks the synchronized acknowledge of a previous access is low again before
 the next setup phase, so a clk-domain access completes at most 9 ``clk``
 cycles plus 6 ``apb_clk`` cycles after the edge that samples its setup phase.
+For a setup phase sampled at an edge from F to R of a reset of ``apb_rst_n``
+(section 7), the bound counts from R + 1.
 
 While ``STATUS`` bit 0 is 1, a commit, a word-0 read or a ``FENCE`` access
 ends with an error and has no effect, and a failed commit does not stage its
@@ -397,9 +400,11 @@ Bits    Field  Access  Value
 31:0    ID     RO      0x4D524501
 ======  =====  ======  ==========================
 
-``STATUS`` shows the state of the ``clk`` reset domain. Bit 0 follows the
-domain's internal reset through a two-flop synchronizer, so it changes two to
-three ``apb_clk`` cycles after the internal reset does.
+``STATUS`` shows the state of the ``clk`` reset domain. Bit 0 follows
+``rst_q``, the register that samples ``rst_n`` (section 7), through a two-flop
+synchronizer, so it changes at the second or third ``apb_clk`` edge after
+``rst_q`` does. ``apb_rst_n`` does not reset the synchronizer, so ``STATUS``
+is valid in every transfer.
 
 ======  ============  ======  ============================================
 Bits    Field         Access  Meaning
@@ -515,13 +520,13 @@ When both resets are asserted together, both columns apply.
        domain enters reset either completes normally or ends with
        ``apb_pslverr``. It may have taken effect in both cases, so software
        repeats it.
-     - ``apb_pready`` is low after F and rises at R + 1 at the earliest, so
-       no transfer completes before R + 2. A clk-domain access under way at
-       F, including one whose request rises at F, may take effect although
-       its transfer never completes. A register access or staging write whose setup phase is
-       sampled at R − 1 or R completes at R + 2, with two or one wait states.
-       A clk-domain access whose setup phase is sampled at R or earlier
-       raises its request at R + 1 at the earliest, once the synchronized
+     - ``apb_pready`` is low after F and rises at R + 1 at the earliest, so no
+       transfer completes before R + 2. A clk-domain access under way at F,
+       including one whose request rises at F, may take effect although its
+       transfer never completes. A register access or staging write whose
+       setup phase is sampled at an edge from F to R completes at R + 2. A
+       clk-domain access whose setup phase is sampled at an edge from F + 1 to
+       R raises its request at R + 1 at the earliest, once the synchronized
        acknowledge is low. The staging and read-data registers keep their
        contents but are not defined for software.
 
@@ -571,7 +576,15 @@ accept either order.
    * - Descriptors of different flows, including flows on one tunnel
      - The order between their copies is free.
    * - A CPU copy and any other copy
-     - The order is free. Every CPU copy is made exactly once.
+     - The order is free. Every CPU copy is made exactly once. A CPU copy and
+       a node copy can both take an output slot at one edge while two are
+       free. When they meet on the last free slot, the CPU copy takes it and
+       the node parks. After a node has parked for want of an output slot, a
+       CPU copy takes a slot only while two are free, until a node is
+       committed. While a node waits for a slot, the CPU queue therefore never
+       takes the last free slot, and once a node is committed the next slot
+       that both want goes to the CPU copy (MRE specification, section 6.3).
+       APB gaps take no output slot.
    * - Credit return and consumption on one port in one cycle
      - Both apply, as in section 4.
    * - Walk fence

@@ -66,9 +66,10 @@ open while its domain's internal reset is asserted.
 
 The registers that take no reset are the two metadata stages, the skid
 buffer's data, the credit input registers, the staging register, the command
-and read-data registers of the table access, and the APB response data and
-error registers, whose outputs are masked while ``apb_pready`` is low. The
-tables keep their contents through either reset.
+and read-data registers of the table access, the APB response data and error
+registers, whose outputs are masked while ``apb_pready`` is low, and the three
+two-flop synchronizers (core reset and acknowledge on ``apb_clk``, request on
+``clk``). The tables keep their contents through either reset.
 
 2.2 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,6 +103,8 @@ Reset           Minimum time low
 ``rst_n``       64 ``clk`` cycles and at least 6 ``apb_clk`` cycles
 ``apb_rst_n``   4 ``apb_clk`` cycles
 ==============  ================================================
+
+The lengths hold for ``clk`` at 1.0 GHz with ``apb_clk`` at 100 MHz or slower.
 
 3 Formats
 ---------
@@ -237,9 +240,9 @@ Bits       Field
 A walked copy carries the node's branch label in the outer entry and the
 tunnel's upstream-assigned label in the inner entry, both with the
 descriptor's TC. Its port comes from the node and its MAC and VLAN from the
-next-hop entry at the node's next-hop index. A CPU copy carries the buffer
-handle, the CPU flag, the reason, the received TTL and the TC, and every other
-field is zero.
+next-hop entry at the node's next-hop index. Its CPU flag and reason are 0. A
+CPU copy carries the buffer handle, the CPU flag, the reason, the received TTL
+and the TC, and every other field is zero.
 
 4 Outcome of a descriptor
 -------------------------
@@ -305,7 +308,8 @@ Edge  Event
 The latency figure ``FIGURE first_copy_cycles N`` is the number of edges from
 the edge at which ``desc_valid`` and ``desc_ready`` meet for the first
 descriptor to the edge at which ``copy_valid`` and ``copy_ready`` first meet.
-It is 9 by design against a limit of 10.
+It is 9 by design against a limit of 10. A descriptor that gives a CPU copy,
+with no contention, has its copy transferred at edge 9 too.
 
 Only the skid buffer ever holds a descriptor back. Every stage behind a macro
 moves at every edge, because a macro's read data is valid only in the cycle
@@ -350,25 +354,26 @@ list in the same cycle, so a list end costs no cycle.
 ~~~~~~~~~
 
 N parks when its port's counter is 0 (for a node that is not a CPU copy) or
-when no output slot is free. Both conditions are read from registers that are
-already updated for the node before N, so the decision reaches the address
-select through a 32-to-1 select and an OR. The copy of a parked node is not
-made. Its context keeps N's address and port and stops walking. R is
-discarded if it belongs to N's walk or to the context that N's last flag
-started from the switch register. A discarded read leaves its own context
-unchanged and eligible, and a resumed context reads its parked node again.
+when no output slot is free for it (section 6.3). Both conditions are read
+from registers that are already updated for the node before N, so the decision
+reaches the address select through a 32-to-1 select and an OR. The copy of a
+parked node is not made. Its context keeps N's address and port and stops
+walking. R is discarded if it belongs to N's walk or to the context that N's
+last flag started from the switch register. A discarded read leaves its own
+context unchanged and eligible, and a resumed context reads its parked node
+again.
 
 6.3 Gaps
 ~~~~~~~~
 
 A gap is an edge at which the walk reads nothing. Gaps are made for a queued
-CPU copy when an output slot is free, and for a waiting list-bank or next-hop
-access from APB. A gap needs no park and costs exactly one copy slot. The
-empty slot travels down the pipeline and carries the CPU copy, which reserves
-an output slot, or gives the next-hop table a free edge two edges later. A
-list-bank access takes the banks at the gap edge itself. The switch register
-is not replaced at a gap edge, and after the gap the walk resumes from the
-source that the gap displaced.
+CPU copy when it can have an output slot (see below), and for a waiting
+list-bank or next-hop access from APB. A gap needs no park and costs exactly
+one copy slot. The empty slot travels down the pipeline and carries the CPU
+copy, which reserves an output slot, or gives the next-hop table a free edge
+two edges later. A list-bank access takes the banks at the gap edge itself.
+The switch register is not replaced at a gap edge, and after the gap the walk
+resumes from the source that the gap displaced.
 
 A waiting CPU copy and a waiting APB access share one gap, so neither waits
 for the other. An APB access needs no output slot and gets its gap even while
@@ -383,9 +388,16 @@ rises, so the list bank is accessed at the second or third edge after that
 rise and the next-hop table two edges after its gap. The resulting bound at
 the APB port is given in the MRE ports and registers document, section 6.1.
 
-A gap for a CPU copy needs one free output slot. If a node is committed at the
-same edge while only one slot is free, that node parks, so that the CPU queue
-keeps its priority over the walk.
+A gap for a CPU copy needs one free output slot. A node in the node register
+at the same edge then needs a second free slot, or it parks. After a node has
+parked for want of an output slot, a gap for a CPU copy needs two free slots
+until a node is committed. A register (``slot_wait``) holds this state, so the
+park and gap decisions read registers only. While a node waits for a slot,
+the CPU queue therefore never takes the last free slot. The walks get the
+slots that ``copy_ready`` frees, at least one in turn with the CPU queue while
+both want them, and a stream of CPU copies cannot stop a walk whose context is
+eligible. The CPU queue keeps its turn as well, because once a node is
+committed the next slot that both want goes to the CPU copy.
 
 6.4 Switch and standby registers and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,7 +410,9 @@ context is eligible when all of the following hold:
 * it is neither the context of R or N nor already in the switch or standby
   register,
 * every older context of its flow has ended,
-* if it has a parked node, that node's port has credit.
+* if it has a parked node, that node's port has credit or the context has
+  reached the walk limit (section 4), because its walk-limit copy takes no
+  credit.
 
 A context may also wait in the switch register as the follower of an older
 context of its flow that is still walking. Two cases are allowed:
@@ -693,7 +707,9 @@ IR drop             3% per rail                        sign-off power grid analy
 ``FIGURE copies_per_kcycle N`` is the number of copies transferred in 1,000
 cycles of the workload's steady state, with many flows, lists of 2 to 16
 nodes, ample credit and ``copy_ready`` high. One list emits one copy per
-cycle, so the engine keeps the rate while any list in flight has credit.
+cycle, so the engine keeps the rate while any list in flight has credit. A
+list has credit when its context is walking or eligible (section 6.4) and the
+port of its next node has credit.
 
 The names below are fixed, because the locked limits use them.
 
@@ -771,13 +787,26 @@ contexts and 7,409 at 24, both clocks together, so each context adds about
 16.4 Reset lengths
 ~~~~~~~~~~~~~~~~~~
 
-A reset of ``apb_clk`` needs one edge to reach ``apb_rst_q``, one to reset the
-logic with every clock gate open, and margin, which gives 4 ``apb_clk``
-cycles. A ``clk`` reset must also last until the APB side has seen it. The
-reset reaches ``STATUS`` in up to three ``apb_clk`` edges, a pending request is
-then aborted and dropped at the next, and the drop crosses back to ``clk`` in
-two ``clk`` edges. With one cycle of margin this gives 6 ``apb_clk`` cycles,
-so both handshake sides are idle when ``rst_n`` is released. The 64 ``clk``
+A reset of ``apb_clk`` needs one edge to reach ``apb_rst_q`` and one to reset
+the logic with every clock gate open. It must also last until the ``clk`` side
+has ended any access that the reset cut off and lowered its acknowledge,
+because the acknowledge synchronizer takes no reset and the first request
+after the reset must not meet the old acknowledge. Counted in ``apb_clk``
+edges from the first edge that samples ``apb_rst_n`` low (edge 0), the request
+of a cut-off access rises at edge 0 at the latest and is cleared at edge 1.
+The ``clk`` side raises the acknowledge at most 9 ``clk`` cycles after the
+request rises (MRE ports and registers document, section 6.1), which is before
+edge 1 at the clocks of section 2.3. It sees the request fall within 3 ``clk``
+cycles of edge 1 and lowers the acknowledge at the next ``clk`` edge, 4 ns
+after edge 1 at most. The synchronized acknowledge is then low from edge 3.
+The first request after a reset of 4 ``apb_clk`` cycles rises at edge 5 at
+the earliest, which leaves one edge of margin.
+
+A ``clk`` reset must also last until the APB side has seen it. The reset
+reaches ``STATUS`` in up to three ``apb_clk`` edges, a pending request is then
+aborted and dropped at the next, and the drop crosses back to ``clk`` in two
+``clk`` edges. With one cycle of margin this gives 6 ``apb_clk`` cycles, so
+both handshake sides are idle when ``rst_n`` is released. The 64 ``clk``
 cycles cover the ``clk`` side alone (reset register, gates, request
 synchronizer) with room to spare, and exceed 6 ``apb_clk`` cycles at the
 nominal clocks.
@@ -845,14 +874,7 @@ comparator input. The copies add 240 flops and no edge of latency.
 17 Known limitations
 --------------------
 
-The built design has the two limitations below.
-
-A stream in which every descriptor misses runs at about 0.6 descriptors per
-cycle, because each CPU-queue entry is held for about six edges (section
-16.6). The copy-rate target is set on lists and is not affected.
-
-A node that meets the walk limit and parks for lack of an output slot resumes
-only when the port of the parked node has credit, although the walk-limit
-copy takes no credit. While that port gets no credit, the walk-limit copy,
-the end of its context and the later descriptors of its flow wait. No copy is
-lost or repeated. This weakness is open.
+The built design has one known limitation. A stream in which every
+descriptor misses runs at about 0.6 descriptors per cycle, because each
+CPU-queue entry is held for about six edges (section 16.6). The copy-rate
+target is set on lists and is not affected.

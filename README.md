@@ -90,7 +90,7 @@ mutants. The runs are listed in the runs table (MRE runs, section 1).
 | Placed cells | about 48,000 | 48,827 standard cells routed (7,225 um2 by sign-off) | sign-off |
 | Outline (frozen) | at most 34,089 um2, 217.9 x 156.45 um | die 217.888 x 156.448 um (34,088 um2), core 33,251 um2 | sign-off |
 | SLVT share of standard cells | at most 25% | 4.2% | `make check-vt` |
-| Scan chains | 20, at most 600 flops | 20 of 387 or 388 flops on clk, one of 313 on apb_clk; all 20 shift through the final netlist; four-state simulation passes on RTL and netlist | own checks |
+| Scan chains | 20, at most 600 flops | 19 of 387 or 388 flops on clk, one of 313 on apb_clk; all 20 shift through the final netlist; four-state simulation passes on RTL and netlist | own checks |
 | Line and branch coverage | at least 90% | 100% and 99.4% | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | sign-off |
 | Static IR drop per rail | at most 3% | 2.0% (14.0 mV), fed at the M9 pins; an estimate, since the SRAM power is estimated | sign-off |
@@ -124,8 +124,7 @@ CI (`make ci`) holds the front end and the flow through global placement.
 
 Open, in `signoff/pending`: two mutant survivors that no bench check from
 the specification can tell apart. A stream in which every descriptor misses
-runs at about 0.6 descriptors per cycle, and a walk-limit copy can wait for
-credit (specification, section 17).
+runs at about 0.6 descriptors per cycle (specification, section 17).
 
 Weaknesses:
 
