@@ -16,6 +16,7 @@ CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 END = 0xFFFF
 ALL_PORTS = list(range(32))
 MISS_STREAM = 2400
+STARVE_MISSES = 600
 
 
 # ---------------------------------------------------------------------------
@@ -314,6 +315,13 @@ def build_cpu_copies(case):
         else:
             case.send(4, rng.choice(misses))
 
+    # four walks of one flow, then a miss at every edge
+    starved = world.add_flow(world.add_tunnel(world.add_list(rng.sample(ALL_PORTS, 4))[0]))
+    for _ in range(4):
+        case.send(5, starved)
+    for _ in range(STARVE_MISSES):
+        case.send(6, rng.choice(misses))
+
 
 def build_table_access(case):
     world, rng = case.world, case.rng
@@ -417,8 +425,9 @@ def build_loop(case):
     world, rng = case.world, case.rng
     world.add_next_hops(16)
     loop_ports = [2, 3, 4, 5, 6]
+    self_port = 7
     looping = world.add_tunnel(world.add_list(loop_ports, loop_to=1)[0])
-    self_loop = world.add_tunnel(world.add_list([7], loop_to=0)[0])
+    self_loop = world.add_tunnel(world.add_list([self_port], loop_to=0)[0])
     tunnels = world.tunnels_of_lists(8, (2, 8), list(range(8, 32)))
     loop_key = world.add_flow(looping)
     self_key = world.add_flow(self_loop)
@@ -434,6 +443,10 @@ def build_loop(case):
     for _ in range(20):
         case.send(0, rng.choice(keys))
     case.parameters = [loop_ports[2]]
+
+    # the self-looping list alone, then two nodes on its port
+    case.send(1, self_key)
+    case.send(2, world.add_flow(world.add_tunnel(world.add_list([self_port, self_port])[0])))
 
 
 def build_reset_pool(case, pool):

@@ -29,6 +29,9 @@ module mre_tb;
   localparam int          CORE_RESET_CLK   = 64;
   localparam int          CORE_RESET_APB   = 6;
   localparam int          APB_RESET_APB    = 4;
+  localparam int          OUTPUT_SLOTS     = 6;
+  localparam int          PEER_ROOM        = 255;
+  localparam int          WALK_LIMIT       = 2048;
   localparam real         APB_DRIVE_NS     = 1.0;
   localparam real         APB_RESET_NS     = 0.5;
   localparam logic [31:0] ID_VALUE         = 32'h4D52_4501;
@@ -39,6 +42,17 @@ module mre_tb;
   // MRE specification, section 6.3, and MRE ports and registers, section 6.1:
   // 9 clk cycles plus 6 apb_clk cycles at the nominal clocks
   localparam real         TABLE_WAIT_BOUND_NS = 9 * 1.0 + 6 * 10.0;
+
+  // two FENCE reads, each within that bound plus its setup phase, in clk
+  // cycles at the nominal clocks
+  localparam int          FENCE_CLEAR_BOUND   = 2 * int'(TABLE_WAIT_BOUND_NS + 10.0);
+
+  // walks among misses and the walk limit without credit
+  localparam int          STARVE_PERIOD       = 3;
+  localparam int          STARVE_BOUND        = 250;
+  localparam int          LIMIT_PAUSE_AT      = WALK_LIMIT - OUTPUT_SLOTS;
+  localparam int          LIMIT_PAUSE         = 46;
+  localparam int          LIMIT_COPY_BOUND    = 12;
 
   typedef enum int {APB_OKAY, APB_ERROR, APB_ABORTED} apb_status_t;
 
@@ -217,6 +231,10 @@ module mre_tb;
   int next_miss_cycle  = 0;
   int ready_percent    = 100;
   int ready_low_left   = 0;
+  int ready_period     = 0;
+  int pause_at_copies  = -1;
+  int pause_cycles     = 0;
+  int pause_start      = -1;
   int background_epoch = 0;
   int pool_next        = 0;
 
@@ -684,12 +702,22 @@ module mre_tb;
     offered    = next;
   endtask
 
+  // A pause that waits for a copy count starts at the first drive after the
+  // edge that transfers the last of those copies.
   task automatic drive_copy_ready();
+    if (pause_at_copies >= 0 && walk_copy_count >= pause_at_copies) begin
+      ready_low_left  = pause_cycles;
+      pause_start     = cycle;
+      pause_at_copies = -1;
+    end
+
     if (scramble) begin
       copy_ready = 1'($urandom);
     end else if (ready_low_left > 0) begin
       copy_ready = 1'b0;
       ready_low_left--;
+    end else if (ready_period > 0) begin
+      copy_ready = cycle % ready_period == ready_period - 1;
     end else begin
       copy_ready = int'($urandom_range(99)) < ready_percent;
     end
@@ -854,6 +882,8 @@ module mre_tb;
     while (miss_queue.size() > 0) feed_queue.push_back(miss_queue.pop_front());
     ready_percent    = 100;
     ready_low_left   = 0;
+    ready_period     = 0;
+    pause_at_copies  = -1;
     for (int p = 0; p < PORTS; p++) peer_hold[p] = 1'b0;
   endtask
 
@@ -1465,6 +1495,9 @@ module mre_tb;
 
     // list and next-hop accesses behind a CPU copy from every descriptor
     check_table_wait(4);
+
+    // four walks behind a miss at every edge, with copy_ready one edge in three
+    check_walks_among_misses(5, 6);
   endtask
 
   function automatic int unused_node(input int bank);
@@ -1500,6 +1533,104 @@ module mre_tb;
              cpu_copy_count - first_cpu, cycle - first_cycle);
     $display("FIGURE table_wait_max_ns %0d", int'(wait_worst_ns));
     wait_group_done(group, 20000, "miss stream not finished");
+  endtask
+
+  // Every port holds PEER_ROOM credits, returned 1 to 5 cycles after each
+  // copy leaves, and copy_ready frees one output slot every STARVE_PERIOD
+  // edges while a miss waits for each of them. A walk wins at least every
+  // other slot that it wants, so the 16 walked copies need at most 32 slots
+  // (96 cycles) beyond their 9-edge pipeline and the 15 cycles of the FIFO
+  // ahead of the last one. STARVE_BOUND is about twice that sum.
+  task automatic check_walks_among_misses(input int walk_group, input int miss_group);
+    int   first;
+    int   walks;
+    int   last;
+    int   finished;
+    int   walk_copies;
+    int   due;
+    int   cpu_start;
+    int   cpu_during;
+    int   fence_clear;
+    int   ports [$];
+    int   port;
+    logic busy;
+    logic first_read;
+
+    // credit up to the peer's room on every port
+    wait (return_due.size() == 0);
+    wait_credits_sent();
+    wait_cycles(2);
+    set_peer(0, 1, 5);
+    for (int p = 0; p < PORTS; p++) peer_owed[p] = PEER_ROOM - (given[p] - taken[p]);
+    wait_credits_sent();
+    wait_cycles(2);
+
+    ready_period = STARVE_PERIOD;
+    wait_cycles(4 * STARVE_PERIOD);
+
+    first = first_of_group(walk_group);
+    walks = 0;
+    while (group_of(first + walks) == walk_group) walks++;
+    due = 0;
+    for (int d = first; d < first + walks; d++) begin
+      due += outcome_copies(first_outcome[d]);
+      for (int k = 0; k < outcome_copies(first_outcome[d]); k++) begin
+        port = int'(expected_copy(first_outcome[d], k)[160:156]);
+        if (!(port inside {ports})) ports.push_back(port);
+      end
+    end
+    fence_clear = -1;
+    last        = -1;
+
+    fork
+      // walks within the bound, among misses, with credit
+      begin
+        while (!accepted[first + walks - 1]) @(posedge clk);
+        last      = accept_cycle[first + walks - 1];
+        cpu_start = cpu_copy_count;
+        forever begin
+          walk_copies = 0;
+          for (int d = first; d < first + walks; d++) walk_copies += sent[d];
+          if (walk_copies == due) break;
+          if (cycle > last + STARVE_BOUND)
+            fail($sformatf("%0d of %0d walked copies sent in %0d cycles among %0d CPU copies", walk_copies, due,
+                           STARVE_BOUND, cpu_copy_count - cpu_start));
+          if (feed_queue.size() == 0) fail("the miss stream ended before the walks");
+          foreach (ports[i])
+            if (given[ports[i]] - taken[ports[i]] <= 0) fail($sformatf("port %0d ran out of credit", ports[i]));
+          @(posedge clk);
+        end
+        finished   = cycle;
+        cpu_during = cpu_copy_count - cpu_start;
+      end
+
+      // The walks are sent just after an apb_clk edge, so they all hold a
+      // context when the next edge samples the FENCE write's setup phase.
+      begin
+        apb_align();
+        queue_group(walk_group);
+        queue_group(miss_group);
+        fence_write();
+        for (int i = 0; i < 40; i++) begin
+          fence_read(busy);
+          if (i == 0) first_read = busy;
+          if (busy) continue;
+          for (int d = first; d < first + walks; d++)
+            if (!done[d]) fail($sformatf("FENCE clear while descriptor %0d still has copies due", d));
+          break;
+        end
+        if (busy) fail("FENCE stays busy after the walks among misses");
+        fence_clear = cycle;
+      end
+    join
+
+    $display("cpu_copies: %0d walked copies sent %0d cycles after the last walk's descriptor, among %0d CPU copies",
+             due, finished - last, cpu_during);
+    $display("cpu_copies: FENCE reads %0d at first and clear %0d cycles after the last walked copy", first_read,
+             fence_clear - finished);
+    if (fence_clear > finished + FENCE_CLEAR_BOUND)
+      fail($sformatf("FENCE clears %0d cycles after the last walked copy leaves", fence_clear - finished));
+    wait_group_done(miss_group, 20000, "misses behind the walks not finished");
   endtask
 
   // -------------------------------------------------------------------------
@@ -1682,6 +1813,110 @@ module mre_tb;
       wait_cycles(250);
       peer_hold[stall_port] = 1'b0;
     end
+    drain(60000);
+
+    // the walk limit met as the last credit is spent
+    check_limit_without_credit(1, 2);
+  endtask
+
+  // The self-looping node of the limit group gets exactly WALK_LIMIT credits,
+  // so its port's counter is 0 when the node meets the walk limit. copy_ready
+  // falls once all but the last OUTPUT_SLOTS walked copies have left, so
+  // those copies take every slot and the node that meets the limit parks for
+  // want of one. Its walk-limit copy takes no credit, so it must leave right
+  // behind the full FIFO. LIMIT_COPY_BOUND adds the resume and the pipeline
+  // to those six cycles.
+  task automatic check_limit_without_credit(input int limit_group, input int next_group);
+    int           d;
+    int           next;
+    int           port;
+    int           granted;
+    int           ready_back;
+    int           delay;
+    logic         busy;
+    logic [191:0] expected;
+
+    d    = first_of_group(limit_group);
+    next = first_of_group(next_group);
+    port = first_port(d);
+
+    // every counter at 0, and no credit unless given below
+    set_peer(0, 1, 1);
+    peer_returns = 1'b0;
+    core_reset(CORE_RESET_CLK);
+    wait_status(1'b0);
+
+    // PEER_ROOM credits at first, then one for each copy that leaves
+    granted         = PEER_ROOM;
+    peer_owed[port] = PEER_ROOM;
+    pause_cycles    = LIMIT_PAUSE;
+    pause_start     = -1;
+    pause_at_copies = walk_copy_count + LIMIT_PAUSE_AT;
+    fork
+      while (granted < WALK_LIMIT) begin
+        @(posedge clk);
+        if (taken[port] + PEER_ROOM > granted) begin
+          peer_owed[port] += taken[port] + PEER_ROOM - granted;
+          granted = taken[port] + PEER_ROOM;
+          if (granted > WALK_LIMIT) begin
+            peer_owed[port] -= granted - WALK_LIMIT;
+            granted = WALK_LIMIT;
+          end
+        end
+      end
+    join_none
+
+    queue_group(limit_group);
+    wait (accepted[d]);
+    fence_write();
+    fence_read(busy);
+    if (!busy) fail("FENCE not busy while the looping walk runs");
+
+    // walk-limit copy once the output slots are free again
+    while (pause_start < 0) begin
+      if (cycle > accept_cycle[d] + 2 * WALK_LIMIT)
+        fail($sformatf("looping walk sends %0d copies in %0d cycles", sent[d], 2 * WALK_LIMIT));
+      @(posedge clk);
+    end
+    ready_back = pause_start + LIMIT_PAUSE + 1;
+    while (!cpu_seen[d]) begin
+      if (cycle > ready_back + LIMIT_COPY_BOUND) begin
+        fence_read(busy);
+        fail($sformatf("no walk-limit copy %0d cycles after copy_ready returned, %0d walked copies sent, FENCE BUSY %0d",
+                       LIMIT_COPY_BOUND, sent[d], busy));
+      end
+      @(posedge clk);
+    end
+    delay = cycle - ready_back;
+
+    expected = '0;
+    expected[31:0]    = descriptor_line[d][31:0];
+    expected[161]     = 1'b1;
+    expected[163:162] = 2'd3;
+    expected[171:164] = descriptor_line[d][39:32];
+    expected[174:172] = descriptor_line[d][42:40];
+    if (cpu_received[d] != expected)
+      fail($sformatf("walk-limit copy is %048x, expected %048x", cpu_received[d], expected));
+    if (sent[d] != WALK_LIMIT) fail($sformatf("walk-limit copy after %0d walked copies", sent[d]));
+    if (given[port] != WALK_LIMIT || taken[port] != WALK_LIMIT)
+      fail($sformatf("port %0d has %0d credits and %0d copies at the walk-limit copy", port, given[port],
+                     taken[port]));
+    fence_read(busy);
+    if (busy) fail("FENCE busy after the walk-limit copy");
+    $display("loop: walk-limit copy %0d cycles after copy_ready returned, port %0d at %0d credits and %0d copies",
+             delay, port, given[port], taken[port]);
+
+    // the next walk on the port gets one copy for one credit
+    queue_group(next_group);
+    wait (accepted[next]);
+    wait_cycles(40);
+    if (sent[next] != 0) fail($sformatf("copy on port %0d without credit after the walk-limit copy", port));
+    grant_and_resume(next, port);
+    wait_cycles(40);
+    if (sent[next] != 1) fail($sformatf("%0d copies on port %0d for one credit", sent[next], port));
+    peer_owed[port]++;
+    wait_group_done(next_group, 200, "walk after the walk-limit copy not finished");
+    peer_returns = 1'b1;
   endtask
 
   // -------------------------------------------------------------------------
