@@ -18,7 +18,8 @@ list-bank or next-hop access and the standby register behind the switch
 register, and the second change fixes row R24. Rows R35 to R42 come from a
 review of the clock rules that release 1.1 moves into the clock-tree and route
 stages, worked from the clocking and floorplan sections of the specification
-and the changed scripts alone. Row R43 was found by the skew check of run 34.
+and the changed scripts alone. Row R43 was found by the skew check of run
+34. Row R44 was found by a directed bench case after RTL freeze.
 
 Bench runs are named by their plusarg (``+test=NAME``). The findings are
 listed below.
@@ -222,8 +223,9 @@ listed below.
      - minor
      - Fixed in the design. A context parked at the walk limit is eligible
        whatever the credit of its port (MRE specification, section 6.4).
-     - ``+test=loop`` covers the walk limit under credit stalls. The resume
-       without credit itself is not checked.
+     - ``+test=loop`` covers the walk limit under credit stalls, and ends
+       with a walk-limit copy that must leave within 12 cycles while its
+       port's counter is 0.
    * - R26
      - ``apb_rst_n`` falls at the edge at which a clk-domain request rises.
        The request reaches ``clk`` and the entry is written, but the APB
@@ -451,3 +453,15 @@ listed below.
        repair and swaps, and by sign-off.
      - ``make check-skew`` on runs 35 and 36 (way 3: 28.1 ps at SS in run
        35)
+   * - R44
+     - Every free output slot goes to a queued CPU copy, and a node parks
+       when the CPU gap takes the last one. With the output FIFO full,
+       ``copy_ready`` high one edge in three and a miss offered at every
+       edge, 3,326 CPU copies and 5 of 16 walked copies left in 10,000
+       cycles, and three walks whose ports held credit never ended.
+     - serious
+     - Fixed in the design. After a node parks for want of an output slot,
+       a CPU copy takes a slot only while two are free, until a node is
+       committed (MRE specification, section 6.3).
+     - ``+test=cpu_copies`` ends with four walks behind a miss at every edge,
+       which must send their 16 copies within 250 cycles.
