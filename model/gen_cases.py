@@ -17,6 +17,7 @@ END = 0xFFFF
 ALL_PORTS = list(range(32))
 MISS_STREAM = 2400
 STARVE_MISSES = 600
+WALK_CONTEXTS = 24
 
 
 # ---------------------------------------------------------------------------
@@ -258,6 +259,11 @@ def build_flow_order(case):
     paced = world.add_flow(world.add_tunnel(world.add_list([28])[0]))
     for _ in range(8 * 24):
         case.send(6, paced)
+
+    # one flow of one-node lists, two for each walk context
+    turn = world.add_flow(world.add_tunnel(world.add_list([30])[0]))
+    for _ in range(2 * WALK_CONTEXTS):
+        case.send(7, turn)
 
 
 def build_cpu_copies(case):

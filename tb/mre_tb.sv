@@ -1408,6 +1408,49 @@ module mre_tb;
     $display("paced one-node lists: %0d of %0d copies checked at their exact edge", exact, next - paced_first);
   endtask
 
+  // One flow of one-node lists fills every walk context on a port without
+  // credit and is let through one credit at a time. Each credit ends the
+  // oldest walk, and the next descriptor takes its context behind older walks
+  // of its flow in all the other contexts. The walk after the one that ended
+  // reaches its node and parks. It must resume on the next credit, because
+  // every older walk of its flow has ended (MRE specification, section 6.4).
+  // The credits are 20 cycles apart so that each walk has parked before its
+  // own credit arrives.
+  task automatic check_resume_in_turn(input int group);
+    int first;
+    int count;
+    int port;
+    int held;
+
+    first = first_of_group(group);
+    count = 0;
+    while (first + count < descriptor_count && group_of(first + count) == group) count++;
+    port = first_port(first);
+
+    // every counter at 0, and no credit unless given below
+    set_peer(0, 1, 1);
+    peer_returns = 1'b0;
+    resume_worst = 0;
+    core_reset(CORE_RESET_CLK);
+    wait_status(1'b0);
+
+    // every context and both skid buffer entries taken
+    queue_group(group);
+    wait_cycles(100);
+    held = 0;
+    for (int d = first; d < first + count; d++) held += int'(accepted[d]);
+    if (held != WALK_CONTEXTS + 2)
+      fail($sformatf("%0d descriptors accepted without credit, expected %0d", held, WALK_CONTEXTS + 2));
+
+    for (int d = first; d < first + count; d++) begin
+      grant_and_resume(d, port);
+      wait_cycles(20);
+    end
+    peer_returns = 1'b1;
+    $display("flow_order: %0d walks of one flow on port %0d resume in turn within %0d cycles of their credit",
+             count, port, resume_worst);
+  endtask
+
   task automatic run_flow_order();
     int stalled;
     int during;
@@ -1446,6 +1489,9 @@ module mre_tb;
     for (int p = 0; p < PORTS; p++) peer_owed[p] += 200;
     wait_credits_sent();
     check_single_node_rate(4);
+
+    // parked walks of one flow, resumed in turn
+    check_resume_in_turn(7);
   endtask
 
   // -------------------------------------------------------------------------
