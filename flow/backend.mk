@@ -32,8 +32,10 @@ DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
 # a leaf over CTS_LEAF_SPAN um or CTS_LEAF_SLEW (ps, SS, placement
 # estimates) is halved, in up to CTS_LEAF_ROUNDS rounds. A macro clock
 # buffer whose pin is over CTS_PIN_SLEW is upsized. The stage fails over
-# CTS_LEAF_SLEW, CTS_PIN_SLEW, CTS_SKEW_BUDGET or CTS_BANK_BUDGET (ps, SS,
-# placement estimates).
+# CTS_LEAF_SLEW, CTS_PIN_SLEW or CTS_SKEW_BUDGET (ps, SS, placement
+# estimates). The global-route stage first gives a list bank still over
+# CTS_BANK_TOLERANCE ahead of the latest a delay cell of CTS_BANK_DELAY_CELLS
+# ahead of its buffer, and fails over CTS_BANK_BUDGET.
 CTS_LEAF_REACH       = 20
 CTS_DRIVER_REACH     = 15
 CTS_LEAF_SPAN        = 40
@@ -42,6 +44,7 @@ CTS_LEAF_ROUNDS      = 3
 CTS_PIN_SLEW         = 55
 CTS_SKEW_BUDGET      = 70
 CTS_BANK_BUDGET      = 15
+CTS_BANK_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Routing
 MIN_TRUNK_LAYER      = M6
@@ -141,6 +144,7 @@ groute: tree
 	    flow/padding.tcl flow/hold.tcl \
 	  --vars PLATFORM THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER CLOCK_PORTS \
 	    ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN GROUTE_SLEW_MARGIN HOLD_BUFFER_PERCENT DONT_USE_CELLS \
+	    CTS_BANK_TOLERANCE CTS_BANK_BUDGET CTS_BANK_DELAY_CELLS \
 	  --outputs $(BUILD)/5_1_grt.odb -- \
 	  env BUILD=$(BUILD) ROUTE_INPUT=$(BUILD)/4_cts.odb $(OPENROAD) -log $(BUILD)/logs/5_1_grt.log flow/groute.tcl
 

@@ -16,6 +16,80 @@ source $::env(PLATFORM)/setRC.tcl
 set_wire_rc -clock -layer M6
 
 # ---------------------------------------------------------------------------
+# List bank clocks
+# ---------------------------------------------------------------------------
+
+# The tree makes an early bank's buffer smaller, but a bank whose pin slew
+# needs its larger buffer stays early, and the tree's last slew upsizing can
+# make more banks early. Such a bank gets a delay cell ahead of its buffer:
+# of CTS_BANK_DELAY_CELLS, the one that brings it nearest the latest bank,
+# read on the tree's placement estimates. The stage fails over
+# CTS_BANK_BUDGET.
+proc bank_arrival {macro} {
+  return [get_property [get_pins $macro/clk] arrival_max_rise]
+}
+
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *list_bank* [$inst getName]]} {
+    set clock_net [[$inst findITerm clk] getNet]
+    lappend banks [list [[$clock_net getFirstOutput] getInst] [$inst getName]]
+  }
+}
+set latest [tcl::mathfunc::max {*}[lmap entry $banks {bank_arrival [lindex $entry 1]}]]
+set bank_delays 0
+foreach entry $banks {
+  lassign $entry buffer macro
+  set arrival [bank_arrival $macro]
+  if {$arrival >= $latest - $::env(CTS_BANK_TOLERANCE)} {
+    continue
+  }
+  set input  [$buffer findITerm A]
+  set parent [$input getNet]
+  set delay  [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BANK_DELAY_CELLS) 0]] \
+                clkbuf_bank_delay_$bank_delays]
+  set net    [odb::dbNet_create $block clknet_bank_delay_$bank_delays]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect $parent
+  [$delay findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+  global_connect
+  set best ""
+  set best_gap ""
+  foreach name $::env(CTS_BANK_DELAY_CELLS) {
+    $delay swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set gap [expr {abs($latest - [bank_arrival $macro])}]
+    puts [format "%s with %s: %.1f ps" $macro $name [bank_arrival $macro]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $name
+      set best_gap $gap
+    }
+  }
+  $delay swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  puts [format "%s clock %.1f ps, was %.1f ps: %s ahead of its buffer" $macro [bank_arrival $macro] $arrival $best]
+  incr bank_delays
+}
+set arrivals [lmap entry $banks {bank_arrival [lindex $entry 1]}]
+set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts [format "Bank spread clk %d banks %.1f ps (budget %s), %d delay cells" \
+      [llength $banks] $spread $::env(CTS_BANK_BUDGET) $bank_delays]
+if {$spread > $::env(CTS_BANK_BUDGET)} {
+  error "List bank spread [format %.1f $spread] ps over $::env(CTS_BANK_BUDGET) ps"
+}
+if {$bank_delays > 0} {
+  source flow/padding.tcl
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
 
