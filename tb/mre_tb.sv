@@ -1431,6 +1431,8 @@ module mre_tb;
     set_peer(0, 1, 1);
     peer_returns = 1'b0;
     resume_worst = 0;
+    @(posedge clk);
+    #(reset_drive_ns);
     core_reset(CORE_RESET_CLK);
     wait_status(1'b0);
 
@@ -1889,6 +1891,8 @@ module mre_tb;
     // every counter at 0, and no credit unless given below
     set_peer(0, 1, 1);
     peer_returns = 1'b0;
+    @(posedge clk);
+    #(reset_drive_ns);
     core_reset(CORE_RESET_CLK);
     wait_status(1'b0);
 
