@@ -18,18 +18,11 @@ fixed at RTL freeze, and its width and height are each 0.032 um plus a
 multiple of 0.256 um. Signals route on M1 to M7, and M8 and M9 carry only the
 block's supply.
 
-Figures marked *run 36* were measured on the final database of run 36, the
-release run of release 1.1 (``build/mre/eco``, ``make signoff`` from a
-clean checkout of commit ``ac36651`` with an empty build folder), which
-ends SIGNOFF PASS and passes the release bars, with its own checks, views
-and view check. Its rules report finds no exception.
-
-Main's flow gives run 37 (commit ``4e16ea2``), which differs from run 36
-only in 59 more flavour swaps of data-path cells to SLVT (188 against
-129). It reads setup +15.0 ps at SS against run 36's +6.4 ps, with the
-clock, power and IR-drop figures of these notes unchanged to the digits
-given, and also ends SIGNOFF PASS with the release bars; its views were
-written and checked again. Release 1.1's views are run 36's.
+Figures marked *run 39* were measured on the final database of run 39
+(``build/mre/eco``), with its own checks, views and view check, which all
+pass. Its rules report finds no exception. Its sign-off passes every check
+but routing, which finds 5 router violations at one place on M2, so the
+block is not signed off.
 
 2 Hand-off views
 ----------------
@@ -143,7 +136,7 @@ Clock          ``func``     ``shift``    Pin
 ``apb_clk``    100 MHz      100 MHz      M5, north edge
 =============  ===========  ===========  ==============================
 
-The insertion delay from each clock pin to the block's registers in run 36
+The insertion delay from each clock pin to the block's registers in run 39
 is listed below for the rising edge. The mean is sign-off's mean arrival at
 the registers, measured with 5% on-chip variation. The range is the
 earliest and latest arrival at the registers and macro clock pins, each
@@ -154,14 +147,14 @@ reads them in ``func``.
 Corner  ``clk``     ``clk`` range        ``apb_clk``  ``apb_clk`` range
         mean (ps)   (ps)                 mean (ps)    (ps)
 ======  ==========  ===================  ===========  ===================
-SS      262         244 to 289             187          183 to 196
-TT      196         181 to 221             139          135 to 146
-FF      159         146 to 184             113          109 to 119
+SS      301         278 to 336             191          187 to 196
+TT      225         205 to 257             142          137 to 146
+FF      183         164 to 212             115          109 to 120
 ======  ==========  ===================  ===========  ===================
 
 The top's clock tree must allow for this delay. The skew over the block's
-own registers and macros in run 36 is 45.3 ps at SS, 39.7 ps at TT and
-37.8 ps at FF for ``clk`` (13.1 ps at most for ``apb_clk``), against the
+own registers and macros in run 39 is 57.9 ps at SS, 51.2 ps at TT and
+47.9 ps at FF for ``clk`` (10.5 ps at most for ``apb_clk``), against the
 specification's 80 ps.
 
 5 Port budgets
@@ -269,7 +262,7 @@ track is left open over the whole block. The opening is 0.096 um wide and
 centred on the track (from 0.048 um below the center to 0.048 um above it on
 M6, and likewise left and right on M7). That is the track's 0.032 um wire
 with 0.032 um of spacing to the block's wires on the neighbouring tracks. No
-shape of the block reaches into an opening in run 36 (its rules report and
+shape of the block reaches into an opening in run 39 (its rules report and
 views check).
 
 9.2 Supply pins and IR drop
@@ -280,15 +273,15 @@ north to south, 1.6 um wide, and alternate so that each net repeats every
 5.12 um. Each strap is centred between two reserved M7 tracks. The chip's
 grid must connect to every strap. M8 and M9 carry no signal.
 
-Sign-off of run 36 measured the figures below at the workload's power, with
+Sign-off of run 39 measured the figures below at the workload's power, with
 the grid fed at the block's own M9 pins.
 
 ===================================  ===============
-Figure                               Run 36
+Figure                               Run 39
 ===================================  ===============
 static IR drop                       2.00% (14.0 mV)
 share of the 3% limit per rail       67%
-power at the workload                103.4 mW
+power at the workload                103.0 mW
 power of the SRAM macros             39.5 mW (89.5 mW)
 ===================================  ===============
 
@@ -348,7 +341,7 @@ used.
 
 The limitations that the chip team should know are listed below.
 
-* The clock-trunk rule holds in run 36 because the route stage routes the
+* The clock-trunk rule holds in run 39 because the route stage routes the
   trunks alone, with M1 to M5 blocked outside their windows of pin access,
   before any signal net, and then holds them as fixed wiring. A later
   change to the clock tree or to a trunk's neighbourhood needs the rules

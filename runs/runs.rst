@@ -51,6 +51,7 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 36     GDS, sign-off       ac36651      +6.4      0          +9.7      0         0      48,827     7,225       `release_1_1`_
 37     ECO, sign-off       4e16ea2      +15.0     0          +9.7      0         0      48,827     7,225       `setup_margin`_
 38     global route        (trial)      -37.9     -921       +10.4     0         --     --         --          `setup_margin`_
+39     GDS, sign-off       659bf41      +15.8     0          +4.95     0         5      45,127     6,848       `slot_arbitration`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -120,6 +121,11 @@ swaps at a 10 ps margin (run record "Setup margin and stage time after
 release 1.1"). Run 38 is a trial of the tree and global-route stages on
 run 36's placement, with the tree's first setup repair capped at 300
 iterations; its figures are the global route's, on its estimates.
+Run 39 is the layout of the output-slot arbitration and walk-limit RTL
+with derated SRAM checks, from an empty folder: its tree stage ran at
+``c8007c7`` and every later stage at ``9474cc8``, and its sign-off run at
+``659bf41`` fails on 5 router violations at one M2 place (run record
+"Output-slot arbitration, walk-limit resume and derated SRAM checks").
 From run 14 on, cells are standard cells without tap, fill or decap
 in the final database, and area is sign-off's cell area. Rows 31 and 34
 count the 14 SRAM macros with them (run 31's Vt check counts 48,828
@@ -154,3 +160,4 @@ standard cells and 12,640 um2 of macros in a core of 215.460 x 153.630 um.
 .. _clock_rules: clock_rules.rst
 .. _release_1_1: release_1_1.rst
 .. _setup_margin: setup_margin.rst
+.. _slot_arbitration: slot_arbitration.rst
