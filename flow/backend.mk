@@ -93,6 +93,18 @@ ECO_SETUP_MARGIN     = 5
 # gave +13.9 ps with 184 and 16 gave +16.8 ps with 235, hold 9.7 ps at FF in
 # each.
 ECO_SWAP_MARGIN      = 10
+# Router-rule ECO (flow/eco_drc.tcl): the places of ECO_DRC_LIST, written by
+# flow/eco_drc_list.py from the routing check's violation list, have their
+# signal nets routed again. Its whole-block checks run on global-routing
+# cells of ECO_DRC_GCELL um: on run 39's final database, the 0.57 um cells
+# of the route gave 695 markers, 1.871 um gave 252 and 4.0 um gave 37.
+ECO_DRC_LIST         = flow/eco_drc_nets.txt
+ECO_DRC_GCELL        = 4.0
+# With ECO_DRC_MOVE = 1, the cell with the pin nearest each place leaves its
+# sites and is legalized alone before the route. With 0 the nets are routed
+# again with every cell in place, with which the router still counted run
+# 39's 5 violations in its 22nd iteration.
+ECO_DRC_MOVE         = 1
 REPAIR_SLEW          = 280
 REPAIR_REACH         = 10
 REPAIR_BUFFER        = BUFx6f_ASAP7_75t_L
@@ -114,6 +126,7 @@ CLOCK_PIN_SLEW       = 60
 
 # Sign-off and the own checks read the final views of the timing ECO.
 TIMING_ECO_BUILD     = $(BUILD)/eco
+ECO_DRC_BEFORE       = $(TIMING_ECO_BUILD)/reports/eco_drc_before.rpt
 FINAL_STAGE          = eco-timing
 FINAL_BUILD          = $(TIMING_ECO_BUILD)
 
@@ -174,7 +187,9 @@ droute: groute
 # The timing ECO repairs slew, clock leaves and hold on the route stage's
 # extraction and routes the changed nets around the held clock nets. The
 # flavour swaps follow on its extraction (flow/eco_swaps.tcl), in a stamp of
-# their own, so that a new swap margin does not route again.
+# their own, so that a new swap margin does not route again. The router-rule
+# ECO (flow/eco_drc.tcl) then checks the whole block and routes again the
+# signal nets of any violation that the router left uncounted.
 eco-timing: droute
 	@mkdir -p $(TIMING_ECO_BUILD)/logs
 	$(STAMP) eco_timing --inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) flow/eco_timing.tcl \
@@ -187,9 +202,20 @@ eco-timing: droute
 	BUILD=$(TIMING_ECO_BUILD) $(STAMP) eco_swaps --inputs $(TIMING_ECO_BUILD)/5_route_unswapped.odb $(SDC_FUNC) flow/eco_swaps.tcl \
 	    flow/corners.tcl \
 	  --vars PLATFORM THREADS DONT_USE_CELLS ECO_SWAP_MARGIN \
-	  --outputs $(TIMING_ECO_BUILD)/5_route.odb -- \
+	  --outputs $(TIMING_ECO_BUILD)/5_route_swapped.odb -- \
 	  sh -c 'env SWAP_STEP=pick BUILD=$(TIMING_ECO_BUILD) $(OPENROAD) -log $(TIMING_ECO_BUILD)/logs/5_swaps.log flow/eco_swaps.tcl \
 	    && env SWAP_STEP=apply BUILD=$(TIMING_ECO_BUILD) $(OPENROAD) -log $(TIMING_ECO_BUILD)/logs/5_apply.log flow/eco_swaps.tcl'
+	BUILD=$(TIMING_ECO_BUILD) $(STAMP) eco_drc --inputs $(TIMING_ECO_BUILD)/5_route_swapped.odb $(ECO_DRC_LIST) \
+	    flow/eco_drc.tcl flow/clock_rules.tcl flow/corners.tcl flow/padding.tcl \
+	  --vars PLATFORM ROUTE_THREADS CLOCK_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_TRUNK_LAYER MAX_TRUNK_LAYER \
+	    ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ECO_DRC_LIST ECO_DRC_GCELL ECO_DRC_MOVE \
+	  --outputs $(TIMING_ECO_BUILD)/5_route.odb -- \
+	  sh -c 'env ECO_DRC_STEP=check DATABASE=$(TIMING_ECO_BUILD)/5_route_swapped.odb REPORT=$(ECO_DRC_BEFORE) BUILD=$(TIMING_ECO_BUILD) \
+	      $(OPENROAD) -log $(TIMING_ECO_BUILD)/logs/5_drc_before.log flow/eco_drc.tcl \
+	    && env ECO_DRC_STEP=route BUILD=$(TIMING_ECO_BUILD) $(OPENROAD) -log $(TIMING_ECO_BUILD)/logs/5_drc_route.log flow/eco_drc.tcl \
+	    && env ECO_DRC_STEP=check DATABASE=$(TIMING_ECO_BUILD)/5_route.odb REPORT=$(TIMING_ECO_BUILD)/reports/eco_drc_after.rpt \
+	      BEFORE=$(ECO_DRC_BEFORE) BUILD=$(TIMING_ECO_BUILD) $(OPENROAD) -log $(TIMING_ECO_BUILD)/logs/5_drc_after.log flow/eco_drc.tcl \
+	    || { rm -f $(TIMING_ECO_BUILD)/5_route.odb; exit 1; }'
 	BUILD=$(TIMING_ECO_BUILD) $(STAMP) finish --inputs $(TIMING_ECO_BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl flow/route_image.py flow/def_paths.py \
 	  --vars PLATFORM THREADS FILL_CELLS \
 	  --outputs $(TIMING_ECO_BUILD)/6_final.odb $(TIMING_ECO_BUILD)/6_final.def $(TIMING_ECO_BUILD)/6_final.v $(TIMING_ECO_BUILD)/6_final.spef \
@@ -214,7 +240,8 @@ check-vt: $(FINAL_STAGE)
 rules-report: $(FINAL_STAGE)
 	BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/rules_report.log checks/rules_report.tcl
 
-# Each check must reject a broken copy of the final layout.
+# Each check must reject a broken copy of the final layout. The router-rule
+# ECO's check must reject the database from before the ECO.
 checks-selftest: $(FINAL_STAGE)
 	@mkdir -p $(FINAL_BUILD)/selftest
 	SELFTEST_CASE=rules BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/selftest_rules.log checks/selftest_inputs.tcl
@@ -242,6 +269,12 @@ checks-selftest: $(FINAL_STAGE)
 	  echo "checks-selftest: vt_mix passed a broken layout"; status=1; \
 	elif ! grep -q "VT-FAIL SLVT share" $(FINAL_BUILD)/selftest/vt_mix.log $(FINAL_BUILD)/selftest/vt_mix.txt; then \
 	  echo "checks-selftest: vt_mix failed without finding the SLVT share"; status=1; \
+	fi; \
+	if env ECO_DRC_STEP=check DATABASE=$(TIMING_ECO_BUILD)/5_route_swapped.odb REPORT=$(FINAL_BUILD)/selftest/eco_drc.rpt \
+	    BEFORE=$(ECO_DRC_BEFORE) BUILD=$(FINAL_BUILD) $(OPENROAD) -log $(LOGS)/selftest_eco_drc.log flow/eco_drc.tcl; then \
+	  echo "checks-selftest: the router-rule ECO's check passed the database before the ECO"; status=1; \
+	elif ! grep -q "ECO DRC:   on a listed net" $(LOGS)/selftest_eco_drc.log; then \
+	  echo "checks-selftest: the router-rule ECO's check failed without finding the listed violations"; status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "checks-selftest: every check rejected its broken input"; fi; \
 	exit $$status

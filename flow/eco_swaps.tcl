@@ -8,7 +8,7 @@
 # the swaps as a list. The extraction drops the router's patch shapes from
 # the database in memory, so nothing is written but the list.
 # SWAP_STEP=apply: read the routed database afresh, apply the list and write
-# the database that the finish stage reads. A swap keeps the footprint and
+# the database that the router-rule ECO (flow/eco_drc.tcl) reads. A swap keeps the footprint and
 # the pins, so the routing and the extraction stay exact.
 
 set build $::env(BUILD)
@@ -34,7 +34,7 @@ if {$::env(SWAP_STEP) eq "apply"} {
   }
   close $stream
   puts "ECO swaps applied: $count"
-  write_db $build/5_route.odb
+  write_db $build/5_route_swapped.odb
   exit
 }
 
