@@ -102,8 +102,9 @@ ECO_DRC_LIST         = flow/eco_drc_nets.txt
 ECO_DRC_GCELL        = 4.0
 # With ECO_DRC_MOVE = 1, the cell with the pin nearest each place leaves its
 # sites and is legalized alone before the route. With 0 the nets are routed
-# again with every cell in place, with which the router still counted run
-# 39's 5 violations in its 22nd iteration.
+# again with every cell in place: on run 39's database the router then
+# counted 5 violations up to its 21st iteration and none in its 23rd, as
+# at the end of the route stage, and the result was not checked.
 ECO_DRC_MOVE         = 1
 REPAIR_SLEW          = 280
 REPAIR_REACH         = 10

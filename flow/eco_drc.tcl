@@ -229,7 +229,8 @@ global_route -start_incremental
 # away afterwards. Run 39's driver of net5877 has its output pin on the M2
 # track of the clock leaf's wire to the delay cell that abuts it. Routed
 # again with every cell in place (run 40, first attempt), the router
-# counted the same 5 violations from its 9th to its 22nd iteration.
+# counted 5 violations in its 17th to 21st iterations and none in its 23rd,
+# as the route stage had ended; that database was not checked.
 set moved [dict create]
 set blockages {}
 if {$::env(ECO_DRC_MOVE)} {
