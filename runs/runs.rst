@@ -52,6 +52,7 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 37     ECO, sign-off       4e16ea2      +15.0     0          +9.7      0         0      48,827     7,225       `setup_margin`_
 38     global route        (trial)      -37.9     -921       +10.4     0         --     --         --          `setup_margin`_
 39     GDS, sign-off       659bf41      +15.8     0          +4.95     0         5      45,127     6,848       `slot_arbitration`_
+40     ECO on 39           89e7923      +15.8     0          +4.95     --        0      45,127     6,848       `router_rule_eco`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -126,6 +127,11 @@ with derated SRAM checks, from an empty folder: its tree stage ran at
 ``c8007c7`` and every later stage at ``9474cc8``, and its sign-off run at
 ``659bf41`` fails on 5 router violations at one M2 place (run record
 "Output-slot arbitration, walk-limit resume and derated SRAM checks").
+Run 40 is the router-rule ECO of ``89e7923`` on run 39's build folder: the
+stages up to the timing ECO skipped by their stamps, the flavour swaps run
+again to a new file name, the new stage and the finish, and sign-off with
+``--record`` at ``89e7923`` and ``--release`` at ``d10f21e`` (run record
+"Router-rule ECO").
 From run 14 on, cells are standard cells without tap, fill or decap
 in the final database, and area is sign-off's cell area. Rows 31 and 34
 count the 14 SRAM macros with them (run 31's Vt check counts 48,828
@@ -161,3 +167,4 @@ standard cells and 12,640 um2 of macros in a core of 215.460 x 153.630 um.
 .. _release_1_1: release_1_1.rst
 .. _setup_margin: setup_margin.rst
 .. _slot_arbitration: slot_arbitration.rst
+.. _router_rule_eco: router_rule_eco.rst

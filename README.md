@@ -12,10 +12,11 @@ It also carries the pipeline's 512-bit metadata bus through two flop stages.
 
 ![Routed layout: macro wall on the south edge, logic band above it, routing on M2 to M7](doc/images/mre_routed.png)
 
-The picture is the routed design of run 39, drawn with KLayout from
+The picture is the routed design of run 40, drawn with KLayout from
 `build/mre/eco/6_final.def` by `flow/route_image.py`: macros in grey, wires
 coloured by layer from M2 (blue) to M7 (yellow), with M6 (red) crossing the
-macro wall east-west. The supply mesh and the cells are left out.
+macro wall east-west. The supply mesh and the cells are left out. At this
+scale it is the same file as run 39's.
 
 ## Main
 
@@ -24,49 +25,43 @@ nodes has parked for want of a slot, and resumes a context parked at the walk
 limit without credit (specification, sections 6.3 and 6.4). Both mode SDCs
 derate the SRAM setup and hold checks by 10%, as they derate the SRAM delays.
 
-Run 39 built the block from an empty build folder. Its first attempt, at
-commit `c8007c7`, stopped at the end of the tree stage on the list-bank
-spread (19.6 ps against the stage's 15 ps budget on placement estimates),
-after writing its database. From `9474cc8` on, the global-route stage
-balances the banks with a delay cell ahead of each early bank's buffer, and
-the tree stage no longer checks the spread. The tree database was kept, with
-its stamp written from the new inputs, and the tree stage, run again at
-`9474cc8` in a scratch folder, wrote the same file (SHA-256). Every later
-stage ran in run 39 at `9474cc8`.
+Run 39 built the block from an empty build folder (run record
+"Output-slot arbitration, walk-limit resume and derated SRAM checks"). Its
+sign-off failed on routing alone: 5 router violations at one M2 place,
+where the output pin of `place5877` lies on the M2 track of a clock leaf's
+wire to the list-bank delay cell beside it. The route stage had made them
+and counted none.
 
-* `make signoff SIGNOFF_FLAGS=--record` at `9474cc8`: every own check
-  passed. Skew and clock slew gave clk 57.9 ps at SS, a list-bank spread
-  of 12.0 ps at SS and 13.5 ps at most, and a worst clock pin of 52.2 ps.
-  The Vt mix gave SLVT 3.9%, and the rules report found no exception. The
-  four-state simulation of RTL and netlist, the scan shift of all 20 chains
-  through the final netlist, the views and their check, and every self-test
-  passed. Its sign-off run failed in gate-level simulation and was stopped
-  before its last groups ran: two new bench phases lowered `rst_n` at a
-  clock edge, a race that the final netlist's clock tree decides the other
-  way. The bench was mended at `659bf41`.
-* `signoff run signoff/mre.toml -D final=build/mre/eco --record` at
-  `659bf41`: **SIGNOFF FAIL**, "27 passed; failed: routing; not
-  applicable: frozen, antenna, rebuilt, levels, faults, record". The
-  routing check found 5 router violations in three M2 rules at one place,
-  between `clknet_leaf_16_clk` and `net5877` at (145.0, 112.8) um. The
-  timing ECO's detailed route had ended with none before the flavour
-  swaps, and the cause was not traced. Gate-level simulation passed (24 of
-  24).
+Run 40 mended them with a router-rule ECO after the flavour swaps
+(`flow/eco_drc.tcl`, run record "Router-rule ECO"). The stage reads the
+places from the routing check's violation list, moves the cell with the
+pin nearest each place off its sites, and routes the listed and moved nets
+again around the held clock nets. A whole-block router check before and
+after must show no marker left on a listed net and none new: 37 markers
+before, 5 gone, 0 new. Every stage before it was skipped by its stamp.
+
+* `make signoff SIGNOFF_FLAGS=--record` at `89e7923`: every own check and
+  self-test passed, and the routing check found no router violation. The
+  sign-off run failed only because the pending row for routing had nothing
+  left under it. `d10f21e` takes the row out.
 * `signoff run signoff/mre.toml -D final=build/mre/eco --release` at
-  `659bf41`, beside it: **SIGNOFF FAIL** on the same routing items, and on
-  the record check, which compared the cell area with run 37's recorded
-  7,225 um2 before the first run renewed `runs/signoff.csv`.
+  `d10f21e`, in a folder of its own: **SIGNOFF PASS**, "mre: 29 passed;
+  not applicable: frozen, antenna, rebuilt, levels, faults". Main is
+  signed off, and tag `v1.2` marks it (see Releases).
 
-Main is therefore **not signed off**. The routing miss stands in
-`signoff/pending`, and every other check and figure meets its target.
-
-The figures below are run 39's. The commits after `659bf41` change only
-documents, records and `signoff/pending`.
-
-The run record is "Output-slot arbitration, walk-limit resume and derated
-SRAM checks (run 39)".
+The figures below are run 40's sign-off figures, from the `--record` run
+at `89e7923` unless marked. Timing, area and power equal run 39's to the
+figures' last digit. The commits after `d10f21e` change only documents and
+records.
 
 ## Releases
+
+Release 1.2 is tag `v1.2`: run 40's layout, signed off by `signoff run
+signoff/mre.toml -D final=build/mre/eco --release` at `d10f21e` (run
+record "Router-rule ECO"); the tag's commit adds only documents and
+records to it. Its tree database comes from run 39's first attempt, and
+its later stages from runs 39 and 40, not from one build from an empty
+folder.
 
 Release 1.1 is tag `v1.1`, built by run 36 from an empty folder at commit
 `ac36651` (run record "Release 1.1"). Its RTL predates the arbitration and
@@ -77,7 +72,7 @@ by six ECO stages after the route (run records "Closing ECO" and "Release
 
 ## Targets and results
 
-The targets are the specification's, and every figure is run 39's.
+The targets are the specification's, and every figure is run 40's.
 Function figures come from the sign-off groups design, bench, coverage and
 mutants. The runs are listed in the runs table (MRE runs, section 1).
 
@@ -101,8 +96,8 @@ mutants. The runs are listed in the runs table (MRE runs, section 1).
 | Line and branch coverage | at least 90% | 100% and 100% | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | sign-off |
 | Static IR drop per rail | at most 3% | 2.0% (14.0 mV), fed at the M9 pins; an estimate, since the SRAM power is estimated | sign-off |
-| DRC and LVS | no class of error beyond a stock block's | DRC and LVS pass; the routing check finds 5 router violations at one M2 place (open, `signoff/pending`) | sign-off |
-| Manufacturability rules report | no exception | none: 0 clock-trunk shapes below M6 beyond pin access on 333 trunk nets, 0 cells without padding of 12,096, 0 shapes on 1,464 reserved tracks (`runs/rules_report_run39.txt`) | `make rules-report` |
+| DRC and LVS | no class of error beyond a stock block's | DRC, LVS and the routing check pass (0 router violations) | sign-off |
+| Manufacturability rules report | no exception | none: 0 clock-trunk shapes below M6 beyond pin access on 333 trunk nets, 0 cells without padding of 12,096, 0 shapes on 1,464 reserved tracks (`runs/rules_report_run40.txt`) | `make rules-report` |
 | Global route | no overflow | 0 | route-stage log |
 | Power at the workload | (reported) | 103.0 mW at TT (an estimate: the SRAM power is estimated) | sign-off |
 
@@ -123,24 +118,35 @@ stays as frozen.
 Closed: the specification, the review table, the reference model, the RTL,
 the testbench (every run passing, coverage and mutants above their bars),
 the constraints of both modes, scan insertion, the flow from synthesis to
-GDS with the clock rules met in the clock-tree and route stages and one
-timing ECO after the route, the hand-off views and their check, the rules
-report with no exception, and the own checks, each with a self-test that
-shows it failing on a broken input. Sign-off of run 39 passes every check
-but routing.
+GDS with the clock rules met in the clock-tree and route stages, a timing
+ECO and a router-rule ECO after the route, the hand-off views and their
+check, the rules report with no exception, and the own checks, each with a
+self-test that shows it failing on a broken input. Run 40 is signed off (SIGNOFF PASS
+with `--release` at `d10f21e`).
 CI (`make ci`) holds the front end and the flow through global placement.
 
-Open, in `signoff/pending`: the routing check's 5 router violations at one
-M2 place in run 39 (an ECO that routes `net5877` again is the next step),
-and two mutant survivors that no bench check from the specification can
-tell apart. A stream in which every descriptor misses
-runs at about 0.6 descriptors per cycle (specification, section 17).
+Open, in `signoff/pending`: two mutant survivors that no bench check from
+the specification can tell apart (the mutants check itself passes). A
+stream in which every descriptor misses runs at about 0.6 descriptors per
+cycle (specification, section 17).
 
 Weaknesses:
 
-* Run 39's tree database was written by its first attempt and kept (see
-  above); no single `make signoff` ran from an empty folder to SIGNOFF PASS
-  at one commit. Main is not tagged as a release.
+* Run 39's tree database was written by its first attempt and kept, and
+  run 40 went on from run 39's build folder; no single `make signoff` ran
+  from an empty folder to SIGNOFF PASS at one commit.
+* The route stage and both ECO routes ended with 0 violations counted by
+  the router while the route stage's database held 5. The router-rule ECO
+  mends the places that sign-off's routing check lists, so a new layout
+  needs its list written again from that check (`flow/eco_drc_list.py`),
+  and the stage fails while a listed net has no marker. Its whole-block
+  check on 4 um cells still lists 32 markers on single nets or pairs, each
+  within 40 nm of a cell edge; sign-off's routing check passes them, and
+  they were not examined one by one.
+* The router-rule ECO's first attempt, which routed `net5877` again with
+  every cell in place, stopped on a script error before its check, so
+  whether a route alone would have served is not known (run record
+  "Router-rule ECO", section 4).
 * The route-lookup SRAM clock pins are closed by the timing ECO, not by the
   tree stage: the tree reads a macro leaf on placement estimates, and the
   router can take it around the macro's corner on M2 to M5. In run 34 way
@@ -148,8 +154,9 @@ Weaknesses:
   now moves such a pin's driver beside it (run record "Release 1.1",
   section 3).
 * The stages of run 39 took 16,687 s (4 h 38 min) to the end of the timing
-  ECO, and the sign-off run about 35 minutes more, against the three hours
-  aimed at. The tree stage's setup repair (5,014 s for the stage, the
+  ECO, and run 40's flavour swaps, router-rule ECO and finish 1,820 s more
+  (160, 1,586 and 74 s); the sign-off run takes about 35 minutes, against
+  the three hours aimed at for the whole. The tree stage's setup repair (5,014 s for the stage, the
   timer's searches after each move) and the route stage (6,539 s) take most
   of it. The global route's hold repair to 10 ps cut that stage from 4,833
   to 1,741 s.
@@ -194,7 +201,7 @@ Only SIGNOFF PASS from `signoff run signoff/mre.toml` signs the block off.
 | `make tree` | clock tree with the leaf rules, setup and hold repair; fails when its estimates break the clock budgets |
 | `make groute` | global route, slew, setup and hold repair, trunk guides on M6 and M7 |
 | `make droute` | detailed route, one session a step (up to four trunk passes, clock leaves, signals); fill, netlist, parasitics, GDS and the routed picture in `build/mre` |
-| `make eco-timing` | the timing ECO on the route stage's extraction (slew, hold buffers on setup paths, clock leaves, macro clock pins, hold; the changed nets routed again), flavour swaps in a stamp of their own, and the final views under `build/mre/eco` |
+| `make eco-timing` | the timing ECO on the route stage's extraction (slew, hold buffers on setup paths, clock leaves, macro clock pins, hold; the changed nets routed again), flavour swaps in a stamp of their own, the router-rule ECO on the places of `flow/eco_drc_nets.txt`, and the final views under `build/mre/eco` |
 | `make views` | the hand-off views from the final database (`build/mre/eco`) into `build/mre/views`: GDS, netlists with and without supplies, SDC per mode, SPEF, LEF abstract with the reserved tracks open, Liberty at SS, TT and FF |
 | `make rules-report` | the manufacturability rules report on the final database |
 | `make signoff-checks` | the own checks on the final layout (skew and clock slew, Vt mix, rules report, four-state and scan-shift simulations, the views check) and their self-tests |
