@@ -47,7 +47,7 @@ before, 5 gone, 0 new. Every stage before it was skipped by its stamp.
 * `signoff run signoff/mre.toml -D final=build/mre/eco --release` at
   `d10f21e`, in a folder of its own: **SIGNOFF PASS**, "mre: 29 passed;
   not applicable: frozen, antenna, rebuilt, levels, faults". Main is
-  signed off, and tag `v1.2` marks it (see Releases).
+  signed off, as release 1.2 (see Releases).
 
 The figures below are run 40's sign-off figures, from the `--record` run
 at `89e7923` unless marked. Timing, area and power equal run 39's to the
@@ -56,19 +56,20 @@ records.
 
 ## Releases
 
-Release 1.2 is tag `v1.2`: run 40's layout, signed off by `signoff run
-signoff/mre.toml -D final=build/mre/eco --release` at `d10f21e` (run
-record "Router-rule ECO"); the tag's commit adds only documents and
-records to it. Its tree database comes from run 39's first attempt, and
-its later stages from runs 39 and 40, not from one build from an empty
-folder.
+Releases are named by commit; the checkout does not carry tags.
 
-Release 1.1 is tag `v1.1`, built by run 36 from an empty folder at commit
+Release 1.2 is run 40's layout, signed off by `signoff run
+signoff/mre.toml -D final=build/mre/eco --release` at `d10f21e` (run
+record "Router-rule ECO"). The commits after it add only documents and
+records. Its tree database comes from run 39's first attempt, and its
+later stages from runs 39 and 40, not from one build from an empty folder.
+
+Release 1.1 is run 36's layout, built from an empty folder at commit
 `ac36651` (run record "Release 1.1"). Its RTL predates the arbitration and
 walk-limit changes, its SDCs derate the SRAM delays only, and it closed at
-+6.4 ps of setup at SS. Release 1.0 is commit `fb60dc6` (tag `v1.0`), built
-by six ECO stages after the route (run records "Closing ECO" and "Release
-1.1", section 1). Both stay buildable from their tags.
++6.4 ps of setup at SS. Release 1.0 is commit `fb60dc6`, built by six ECO
+stages after the route (run records "Closing ECO" and "Release 1.1",
+section 1). Both stay buildable from their commits.
 
 ## Targets and results
 
