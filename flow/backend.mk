@@ -96,15 +96,13 @@ ECO_SWAP_MARGIN      = 10
 # Router-rule ECO (flow/eco_drc.tcl): the places of ECO_DRC_LIST, written by
 # flow/eco_drc_list.py from the routing check's violation list, have their
 # signal nets routed again. Its whole-block checks run on global-routing
-# cells of ECO_DRC_GCELL um: on run 39's final database, the 0.57 um cells
-# of the route gave 695 markers, 1.871 um gave 252 and 4.0 um gave 37.
+# cells of ECO_DRC_GCELL um, which cut fewer shapes at their edges than the
+# route's cells (run record "Router-rule ECO", section 2).
 ECO_DRC_LIST         = flow/eco_drc_nets.txt
 ECO_DRC_GCELL        = 4.0
 # With ECO_DRC_MOVE = 1, the cell with the pin nearest each place leaves its
-# sites and is legalized alone before the route. With 0 the nets are routed
-# again with every cell in place: on run 39's database the router then
-# counted 5 violations up to its 21st iteration and none in its 23rd, as
-# at the end of the route stage, and the result was not checked.
+# sites and is legalized alone before the route; with 0 only the nets are
+# routed again.
 ECO_DRC_MOVE         = 1
 REPAIR_SLEW          = 280
 REPAIR_REACH         = 10

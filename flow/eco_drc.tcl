@@ -3,19 +3,19 @@
 # ---------------------------------------------------------------------------
 #
 # The detailed router counts its violations in the regions that it routes
-# again. Run 39's route stage and timing ECO each ended with none counted,
-# yet sign-off's routing check found 5 on M2 at one pin, where the clock
-# leaf clknet_leaf_16_clk and the signal net net5877 each drop a via stack
-# 36 nm apart (run record "Router-rule ECO").
+# again, and can end with none counted while sign-off's routing check finds
+# some (run record "Router-rule ECO"). This stage mends the places that the
+# routing check lists.
 #
 # ECO_DRC_LIST (written by flow/eco_drc_list.py from the routing check's
 # violation list) names the places. At each place, the cell with the pin of
 # a listed signal net nearest to it leaves its sites (ECO_DRC_MOVE = 1) and
-# is legalized alone. The listed signal nets and the moved cells' nets
-# lose their wires, get guides from an incremental global route and are
-# routed again around the clock nets, which are held as FIXED wiring as in
-# the timing ECO. A whole-block drt::check_drc before and after judges the ECO: no
-# marker may name a listed signal net afterwards, and no marker may be new.
+# is legalized alone. The listed signal nets and the moved cells' nets lose
+# their wires, get guides from an incremental global route and are routed
+# again around the clock nets, which are held as FIXED wiring as in the
+# timing ECO. A whole-block drt::check_drc before and after judges the ECO:
+# no marker may name a listed signal net afterwards, and no marker may be
+# new.
 #
 # ECO_DRC_STEP=check: check DATABASE, write REPORT; with BEFORE (a report
 #   of the input), compare and fail on a listed net's marker or a new one.
@@ -226,11 +226,8 @@ global_route -start_incremental
 # With ECO_DRC_MOVE = 1, the cell whose pin of a listed signal net lies
 # nearest a place leaves its sites: it is legalized with every other cell
 # LOCKED and a placement blockage over its old footprint, which is taken
-# away afterwards. Run 39's driver of net5877 has its output pin on the M2
-# track of the clock leaf's wire to the delay cell that abuts it. Routed
-# again with every cell in place (run 40, first attempt), the router
-# counted 5 violations in its 17th to 21st iterations and none in its 23rd,
-# as the route stage had ended; that database was not checked.
+# away afterwards. This serves a pin that lies on the track of a held clock
+# net's wire, which the router cannot move.
 set moved [dict create]
 set blockages {}
 if {$::env(ECO_DRC_MOVE)} {
