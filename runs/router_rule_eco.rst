@@ -113,7 +113,10 @@ stage had run, which changes the stage's stamp. The stage was run again at
 ``d10f21e`` in a scratch folder from the same ``5_route_swapped.odb`` and
 wrote the same ``5_route.odb`` (SHA-256 ``46ab66bed219cb91...``), with the
 same log lines; the stage's stamp in the build folder was then written
-from the new inputs without running it there.
+from the new inputs without running it there. At ``bfbf8f6`` the stage's
+comments were cut to what it does now, and ``make eco-timing`` ran the
+stage again in the build folder (1,731 s): the same log lines and the same
+``5_route.odb``, so the finish stage was skipped by its stamp.
 
 5 Sign-off
 ----------
@@ -151,6 +154,11 @@ its output::
 The record check compared the figures with the ``runs/signoff.csv`` of
 ``d10f21e``.
 
+``make signoff`` at ``bfbf8f6``, after the stage ran again there (section
+4): **SIGNOFF PASS**, "mre: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults", and every own check and self-test passed, the
+router-rule ECO's self-test among them.
+
 Sign-off's figures, the same as run 39's: setup +15.8 ps at SS in ``func``
 (+167.9 ps in ``shift``), hold +4.95 ps at FF, +12.3 ps at TT and +15.7 ps
 at SS; 45,127 placed cells, 6,848 um2; 102.97 mW at TT; IR drop 2.0%
@@ -169,3 +177,5 @@ at SS; 45,127 placed cells, 6,848 um2; 102.97 mW at TT; IR drop 2.0%
 * The route-only repair of the first attempt was not checked (section 4).
 * Run 40 went on from run 39's build folder; no ``make signoff`` ran from
   an empty folder at one commit.
+* The 32 markers that the stage's check leaves were not examined one by
+  one.

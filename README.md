@@ -25,34 +25,27 @@ nodes has parked for want of a slot, and resumes a context parked at the walk
 limit without credit (specification, sections 6.3 and 6.4). Both mode SDCs
 derate the SRAM setup and hold checks by 10%, as they derate the SRAM delays.
 
-Run 39 built the block from an empty build folder (run record
-"Output-slot arbitration, walk-limit resume and derated SRAM checks"). Its
-sign-off failed on routing alone: 5 router violations at one M2 place,
-where the output pin of `place5877` lies on the M2 track of a clock leaf's
-wire to the list-bank delay cell beside it. The route stage had made them
-and counted none.
+Main's layout is run 40: run 39's build from an empty folder (run record
+"Output-slot arbitration, walk-limit resume and derated SRAM checks"),
+finished by a router-rule ECO after the flavour swaps (`flow/eco_drc.tcl`,
+run record "Router-rule ECO"). The route stage had left 5 router
+violations at one M2 place and counted none; the ECO moves the buffer
+`place5877` off its sites and routes its two nets again around the held
+clock nets. The stage's whole-block router check before and after shows no
+marker left on a listed net and none new.
 
-Run 40 mended them with a router-rule ECO after the flavour swaps
-(`flow/eco_drc.tcl`, run record "Router-rule ECO"). The stage reads the
-places from the routing check's violation list, moves the cell with the
-pin nearest each place off its sites, and routes the listed and moved nets
-again around the held clock nets. A whole-block router check before and
-after must show no marker left on a listed net and none new: 37 markers
-before, 5 gone, 0 new. Every stage before it was skipped by its stamp.
-
-* `make signoff SIGNOFF_FLAGS=--record` at `89e7923`: every own check and
-  self-test passed, and the routing check found no router violation. The
-  sign-off run failed only because the pending row for routing had nothing
-  left under it. `d10f21e` takes the row out.
 * `signoff run signoff/mre.toml -D final=build/mre/eco --release` at
   `d10f21e`, in a folder of its own: **SIGNOFF PASS**, "mre: 29 passed;
   not applicable: frozen, antenna, rebuilt, levels, faults". Main is
   signed off, as release 1.2 (see Releases).
+* `make signoff` at `bfbf8f6`, with the router-rule ECO run again there
+  (same database): **SIGNOFF PASS**, and every own check and self-test
+  passed.
 
-The figures below are run 40's sign-off figures, from the `--record` run
-at `89e7923` unless marked. Timing, area and power equal run 39's to the
-figures' last digit. The commits after `d10f21e` change only documents and
-records.
+The figures below are run 40's sign-off figures, from the `--release` run
+at `d10f21e` and the own checks of `make signoff` at `bfbf8f6`. The
+commits after `d10f21e` change only documents, records and the comments of
+the router-rule ECO.
 
 ## Releases
 
@@ -60,8 +53,8 @@ Releases are named by commit; the checkout does not carry tags.
 
 Release 1.2 is run 40's layout, signed off by `signoff run
 signoff/mre.toml -D final=build/mre/eco --release` at `d10f21e` (run
-record "Router-rule ECO"). The commits after it add only documents and
-records. Its tree database comes from run 39's first attempt, and its
+record "Router-rule ECO"). The commits after it change only documents,
+records and comments. Its tree database comes from run 39's first attempt, and its
 later stages from runs 39 and 40, not from one build from an empty folder.
 
 Release 1.1 is run 36's layout, built from an empty folder at commit
@@ -148,6 +141,17 @@ Weaknesses:
   every cell in place, stopped on a script error before its check, so
   whether a route alone would have served is not known (run record
   "Router-rule ECO", section 4).
+* Specification section 2.1 names only part of the registers that take no
+  reset. A read of the RTL, with a Yosys elaboration at 24 contexts, found
+  7,327 of 7,758 flop bits without reset; the section leaves out, among
+  others, each walk context's descriptor fields, list pointer, port and
+  walk-limit count, the node register's fields, the entries of the CPU
+  queue and the output FIFO, the switch and standby registers and
+  `fence_busy_q`. It names the `clk` domain's reset register `rst_q`, which
+  the RTL calls `core_reset`, and section 2.2's "every pipeline valid"
+  leaves out the metadata stages' and the credit input register's valid
+  bits, which 2.1 lists. No simulation was run on this finding; the
+  four-state simulation of RTL and netlist passes.
 * The route-lookup SRAM clock pins are closed by the timing ECO, not by the
   tree stage: the tree reads a macro leaf on placement estimates, and the
   router can take it around the macro's corner on M2 to M5. In run 34 way
