@@ -109,14 +109,16 @@ RTL freeze was at commit `b8949bd`. The RTL changed after it once, in the
 output-slot arbitration and the walk-limit resume (`de503ff`). The outline
 stays as frozen.
 
-Closed: the specification, the review table, the reference model, the RTL,
+Closed: the specification (but for its list of registers without reset,
+below), the review table, the reference model, the RTL,
 the testbench (every run passing, coverage and mutants above their bars),
 the constraints of both modes, scan insertion, the flow from synthesis to
 GDS with the clock rules met in the clock-tree and route stages, a timing
 ECO and a router-rule ECO after the route, the hand-off views and their
 check, the rules report with no exception, and the own checks, each with a
-self-test that shows it failing on a broken input. Run 40 is signed off (SIGNOFF PASS
-with `--release` at `d10f21e`).
+self-test that shows it failing on a broken input. Run 40 is signed off:
+SIGNOFF PASS with `--release` at `d10f21e` and from `make signoff` at
+`bfbf8f6`.
 CI (`make ci`) holds the front end and the flow through global placement.
 
 Open, in `signoff/pending`: two mutant survivors that no bench check from
@@ -161,9 +163,9 @@ Weaknesses:
 * The stages of run 39 took 16,687 s (4 h 38 min) to the end of the timing
   ECO, and run 40's flavour swaps, router-rule ECO and finish 1,820 s more
   (160, 1,586 and 74 s); the sign-off run takes about 35 minutes, against
-  the three hours aimed at for the whole. The tree stage's setup repair (5,014 s for the stage, the
-  timer's searches after each move) and the route stage (6,539 s) take most
-  of it. The global route's hold repair to 10 ps cut that stage from 4,833
+  the three hours aimed at for the whole. The tree stage's setup repair
+  (5,014 s for the stage, the timer's searches after each move) and the
+  route stage (6,539 s) take most of it. The global route's hold repair to 10 ps cut that stage from 4,833
   to 1,741 s.
 * The list-bank delay cells are chosen on placement estimates. Run 39's
   extracted spread is 12.0 ps at SS, against 7.3 ps on the estimates.
