@@ -401,10 +401,10 @@ Bits    Field  Access  Value
 ======  =====  ======  ==========================
 
 ``STATUS`` shows the state of the ``clk`` reset domain. Bit 0 follows
-``rst_q``, the register that samples ``rst_n`` (section 7), through a two-flop
-synchronizer, so it changes at the second or third ``apb_clk`` edge after
-``rst_q`` does. ``apb_rst_n`` does not reset the synchronizer, so ``STATUS``
-is valid in every transfer.
+``core_reset``, the register that samples ``rst_n`` and is high during reset
+(section 7), through a two-flop synchronizer, so it changes at the second or
+third ``apb_clk`` edge after ``core_reset`` does. ``apb_rst_n`` does not reset
+the synchronizer, so ``STATUS`` is valid in every transfer.
 
 ======  ============  ======  ============================================
 Bits    Field         Access  Meaning

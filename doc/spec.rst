@@ -56,28 +56,67 @@ both resets are held high. In ``func`` ``scan_en`` is 0.
 
 Both resets are active low and synchronous to their own clock, because the
 chip's reset controller supplies them retimed and ASAP7 has no scan flop with
-an asynchronous reset. Each domain registers its reset port once (``rst_q``,
-``apb_rst_q``) and resets its logic from that register one edge later. The
-raw port reaches only that register and the port's ready (``desc_ready``,
-``apb_pready``), which it clears at the first edge that samples it low. The
-ready stays low until the internal reset has ended, so no port accepts a
-transfer while the logic behind it is in reset. Every clock gate is forced
-open while its domain's internal reset is asserted.
+an asynchronous reset. Each domain registers its reset port once
+(``core_reset``, which is high during reset, and ``apb_rst_q``) and resets its
+logic from that register one edge later. The raw port reaches only that
+register and the port's ready (``desc_ready``, ``apb_pready``), which it
+clears at the first edge that samples it low. The ready stays low until the
+internal reset has ended, so no port accepts a transfer while the logic
+behind it is in reset. Every clock gate is forced open while its domain's
+internal reset is asserted.
 
-The registers that take no reset are the two metadata stages, the skid
-buffer's data, the credit input registers, the staging register, the command
-and read-data registers of the table access, the APB response data and error
-registers, whose outputs are masked while ``apb_pready`` is low, and the three
-two-flop synchronizers (core reset and acknowledge on ``apb_clk``, request on
-``clk``). The tables keep their contents through either reset.
+Registers that hold only data take no reset. Their contents are used only
+while a valid bit, count or state that is reset marks them as loaded. The
+table below lists them with the reset bits that qualify them, with bit counts
+at 24 walk contexts.
+
+==========================================  =====  ==========================
+Registers                                   Bits   Qualified by
+==========================================  =====  ==========================
+Skid buffer entries                         256    head and spare valid bits
+Compare stage (section 5, edge 1)           400    compare stage valid
+Tunnel stage (section 5, edge 2)            60     tunnel stage valid
+Context descriptor fields                   1,752  context active bit
+Context list pointer and port               384    context active bit
+Context walk-limit counts                   288    context active bit
+Flow-order and age-order bits of contexts   1,152  context active bit
+Switch and standby register fields          42     switch and standby valid
+List read stage (section 5, edge 4)         16     read stage valid
+Node register fields                        63     node register valid
+Next-hop stage (section 5, edge 6)          32     next-hop stage valid
+Copy register                               175    copy register valid
+CPU queue entries                           180    queue counts
+Output FIFO entries                         1,050  FIFO count
+Table access command registers              15     table request
+Table read-data register, ``clk`` side      128    table acknowledge
+==========================================  =====  ==========================
+
+The following registers also take no reset, although no reset bit qualifies
+them:
+
+* the two metadata stages, valid included, which pass the bus at every edge
+* the credit input registers, valid included (section 7)
+* the staging register and the APB read-data register, which hold what
+  software last wrote or read (MRE ports and registers document, section 6)
+* the FENCE busy register (``fence_busy_q``), which is loaded in the transfer
+  that returns it
+* the APB response data and error registers, whose outputs are masked while
+  ``apb_pready`` is low
+* the two reset registers and the three two-flop synchronizers (core reset and
+  acknowledge on ``apb_clk``, request on ``clk``)
+
+At 24 walk contexts 7,327 of the 7,758 flops take no reset. The tables keep
+their contents through either reset.
 
 2.2 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A reset of ``clk`` alone clears the walk contexts, the fence marks, the CPU
-queue, the output FIFO, the skid buffer, every pipeline valid and the clk side
-of the table access, and sets the 32 credit counters to 0. Work in flight is
-discarded. The APB side goes on working, shows the reset in ``STATUS`` bit 0,
+queue, the output FIFO, the skid buffer and the clk side of the table access,
+and sets the 32 credit counters to 0. It also clears the valid bits of the
+pipeline stages, except those of the two metadata stages and the credit input
+registers, which go on sampling their inputs. Work in flight is discarded.
+The APB side goes on working, shows the reset in ``STATUS`` bit 0,
 and ends table and fence accesses at once with an error while that bit is set.
 Header edit is in the ``clk`` reset domain and advertises its credits again
 after ``rst_n`` is released.

@@ -109,8 +109,7 @@ RTL freeze was at commit `b8949bd`. The RTL changed after it once, in the
 output-slot arbitration and the walk-limit resume (`de503ff`). The outline
 stays as frozen.
 
-Closed: the specification (but for its list of registers without reset,
-below), the review table, the reference model, the RTL,
+Closed: the specification, the review table, the reference model, the RTL,
 the testbench (every run passing, coverage and mutants above their bars),
 the constraints of both modes, scan insertion, the flow from synthesis to
 GDS with the clock rules met in the clock-tree and route stages, a timing
@@ -143,17 +142,6 @@ Weaknesses:
   every cell in place, stopped on a script error before its check, so
   whether a route alone would have served is not known (run record
   "Router-rule ECO", section 4).
-* Specification section 2.1 names only part of the registers that take no
-  reset. A read of the RTL, with a Yosys elaboration at 24 contexts, found
-  7,327 of 7,758 flop bits without reset; the section leaves out, among
-  others, each walk context's descriptor fields, list pointer, port and
-  walk-limit count, the node register's fields, the entries of the CPU
-  queue and the output FIFO, the switch and standby registers and
-  `fence_busy_q`. It names the `clk` domain's reset register `rst_q`, which
-  the RTL calls `core_reset`, and section 2.2's "every pipeline valid"
-  leaves out the metadata stages' and the credit input register's valid
-  bits, which 2.1 lists. No simulation was run on this finding; the
-  four-state simulation of RTL and netlist passes.
 * The route-lookup SRAM clock pins are closed by the timing ECO, not by the
   tree stage: the tree reads a macro leaf on placement estimates, and the
   router can take it around the macro's corner on M2 to M5. In run 34 way
