@@ -18,12 +18,11 @@ fixed at RTL freeze, and its width and height are each 0.032 um plus a
 multiple of 0.256 um. Signals route on M1 to M7, and M8 and M9 carry only the
 block's supply.
 
-Figures marked *run 40* were measured on the final database of run 40
-(``build/mre/eco``), with its own checks, views and view check, which all
-pass. Its rules report finds no exception. Run 40 is run 39's layout with
-one buffer moved and two signal nets routed again by the router-rule ECO,
-and its clock, timing and power figures equal run 39's. Sign-off of run 40
-passes (SIGNOFF PASS with ``--release``, run record "Router-rule ECO").
+Figures marked *run 41* were measured on the final database of run 41
+(``build/mre/eco``), built by ``make signoff`` from an empty build folder at
+``ccf2236``, with its own checks, views and view check, which all pass. Its
+rules report finds no exception, and its sign-off run passes (SIGNOFF PASS
+with ``--release``, run record "Sign-off from an empty build folder").
 
 2 Hand-off views
 ----------------
@@ -137,7 +136,7 @@ Clock          ``func``     ``shift``    Pin
 ``apb_clk``    100 MHz      100 MHz      M5, north edge
 =============  ===========  ===========  ==============================
 
-The insertion delay from each clock pin to the block's registers in run 40
+The insertion delay from each clock pin to the block's registers in run 41
 is listed below for the rising edge. The mean is sign-off's mean arrival at
 the registers, measured with 5% on-chip variation. The range is the
 earliest and latest arrival at the registers and macro clock pins, each
@@ -154,7 +153,7 @@ FF      183         164 to 212             115          109 to 120
 ======  ==========  ===================  ===========  ===================
 
 The top's clock tree must allow for this delay. The skew over the block's
-own registers and macros in run 40 is 57.9 ps at SS, 51.2 ps at TT and
+own registers and macros in run 41 is 57.9 ps at SS, 51.2 ps at TT and
 47.9 ps at FF for ``clk`` (10.5 ps at most for ``apb_clk``), against the
 specification's 80 ps.
 
@@ -263,7 +262,7 @@ track is left open over the whole block. The opening is 0.096 um wide and
 centred on the track (from 0.048 um below the center to 0.048 um above it on
 M6, and likewise left and right on M7). That is the track's 0.032 um wire
 with 0.032 um of spacing to the block's wires on the neighbouring tracks. No
-shape of the block reaches into an opening in run 40 (its rules report and
+shape of the block reaches into an opening in run 41 (its rules report and
 views check).
 
 9.2 Supply pins and IR drop
@@ -274,11 +273,11 @@ north to south, 1.6 um wide, and alternate so that each net repeats every
 5.12 um. Each strap is centred between two reserved M7 tracks. The chip's
 grid must connect to every strap. M8 and M9 carry no signal.
 
-Sign-off of run 40 measured the figures below at the workload's power, with
+Sign-off of run 41 measured the figures below at the workload's power, with
 the grid fed at the block's own M9 pins.
 
 ===================================  ===============
-Figure                               Run 40
+Figure                               Run 41
 ===================================  ===============
 static IR drop                       2.00% (14.0 mV)
 share of the 3% limit per rail       67%
@@ -342,7 +341,7 @@ used.
 
 The limitations that the chip team should know are listed below.
 
-* The clock-trunk rule holds in run 40 because the route stage routes the
+* The clock-trunk rule holds in run 41 because the route stage routes the
   trunks alone, with M1 to M5 blocked outside their windows of pin access,
   before any signal net, and then holds them as fixed wiring. A later
   change to the clock tree or to a trunk's neighbourhood needs the rules

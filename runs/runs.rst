@@ -53,6 +53,7 @@ Run    Stage reached       Commit       WNS (ps)  TNS (ps)   Hold      Overflow 
 38     global route        (trial)      -37.9     -921       +10.4     0         --     --         --          `setup_margin`_
 39     GDS, sign-off       659bf41      +15.8     0          +4.95     0         5      45,127     6,848       `slot_arbitration`_
 40     ECO on 39           89e7923      +15.8     0          +4.95     --        0      45,127     6,848       `router_rule_eco`_
+41     GDS, sign-off       ccf2236      +15.8     0          +4.95     0         0      45,127     6,848       `empty_folder_signoff`_
 =====  ==================  ===========  ========  =========  ========  ========  =====  =========  ==========  ===================
 
 Run 9 is ``make signoff`` from a clean checkout at the freeze netlist, with
@@ -168,3 +169,4 @@ standard cells and 12,640 um2 of macros in a core of 215.460 x 153.630 um.
 .. _setup_margin: setup_margin.rst
 .. _slot_arbitration: slot_arbitration.rst
 .. _router_rule_eco: router_rule_eco.rst
+.. _empty_folder_signoff: empty_folder_signoff.rst

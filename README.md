@@ -12,11 +12,10 @@ It also carries the pipeline's 512-bit metadata bus through two flop stages.
 
 ![Routed layout: macro wall on the south edge, logic band above it, routing on M2 to M7](doc/images/mre_routed.png)
 
-The picture is the routed design of run 40, drawn with KLayout from
+The picture is the routed design of run 41, drawn with KLayout from
 `build/mre/eco/6_final.def` by `flow/route_image.py`: macros in grey, wires
 coloured by layer from M2 (blue) to M7 (yellow), with M6 (red) crossing the
-macro wall east-west. The supply mesh and the cells are left out. At this
-scale it is the same file as run 39's.
+macro wall east-west. The supply mesh and the cells are left out.
 
 ## Main
 
@@ -25,48 +24,43 @@ nodes has parked for want of a slot, and resumes a context parked at the walk
 limit without credit (specification, sections 6.3 and 6.4). Both mode SDCs
 derate the SRAM setup and hold checks by 10%, as they derate the SRAM delays.
 
-Main's layout is run 40: run 39's build from an empty folder (run record
-"Output-slot arbitration, walk-limit resume and derated SRAM checks"),
-finished by a router-rule ECO after the flavour swaps (`flow/eco_drc.tcl`,
-run record "Router-rule ECO"). The route stage had left 5 router
-violations at one M2 place and counted none; the ECO moves the buffer
-`place5877` off its sites and routes its two nets again around the held
-clock nets. The stage's whole-block router check before and after shows no
-marker left on a listed net and none new.
+Main's layout is run 41, built by `make signoff` on a clean checkout of
+`ccf2236` with an empty build folder (run record "Sign-off from an empty
+build folder"). The flow runs from synthesis through the route, the timing
+ECO, the flavour swaps and the router-rule ECO (`flow/eco_drc.tcl`) to the
+final views. The router-rule ECO moves the buffer `place5877` off its sites
+and routes its two nets again around the held clock nets, at the places
+listed in `flow/eco_drc_nets.txt`.
 
-* `signoff run signoff/mre.toml -D final=build/mre/eco --release` at
-  `d10f21e`, in a folder of its own: **SIGNOFF PASS**, "mre: 29 passed;
-  not applicable: frozen, antenna, rebuilt, levels, faults". Main is
-  signed off, as release 1.2 (see Releases).
-* `make signoff` at `bfbf8f6`, with the router-rule ECO run again there
-  (same database): **SIGNOFF PASS**, and every own check and self-test
-  passed.
+* `make signoff SIGNOFF_FLAGS=--release` at `ccf2236`: **SIGNOFF PASS**,
+  "mre: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults", and every own check and self-test passed.
+* The same command's first invocation built every stage from the empty
+  folder, and every own check and self-test passed. Its sign-off run
+  stopped with SIGNOFF ERROR, because `--release` and `--record` cannot be
+  given together. The second invocation, in the same build folder, skipped
+  every stage by its stamp and ran the sign-off run and the own checks again.
 
-The figures below are run 40's sign-off figures, from the `--release` run
-at `d10f21e` and the own checks of `make signoff` at `bfbf8f6`. The
-commits after `d10f21e` change only documents, records and the comments of
-the router-rule ECO.
+Run 41's layout is the same as run 40's: the DEF and netlists of every
+stage are identical. The figures below are run 41's. The commits after
+`ccf2236` change only documents and records.
 
 ## Releases
 
 Releases are named by commit; the checkout does not carry tags.
 
-Release 1.2 is run 40's layout, signed off by `signoff run
-signoff/mre.toml -D final=build/mre/eco --release` at `d10f21e` (run
-record "Router-rule ECO"). The commits after it change only documents,
-records and comments. Its tree database comes from run 39's first attempt, and its
-later stages from runs 39 and 40, not from one build from an empty folder.
-
-Release 1.1 is run 36's layout, built from an empty folder at commit
-`ac36651` (run record "Release 1.1"). Its RTL predates the arbitration and
-walk-limit changes, its SDCs derate the SRAM delays only, and it closed at
-+6.4 ps of setup at SS. Release 1.0 is commit `fb60dc6`, built by six ECO
-stages after the route (run records "Closing ECO" and "Release 1.1",
-section 1). Both stay buildable from their commits.
+Release 1.3 is commit `ccf2236`, signed off by run 41. Release 1.2
+(`d10f21e`) has the same layout but was signed off on a build folder grown
+over runs 39 and 40. Release 1.1 is run 36's layout, built from an empty
+folder at commit `ac36651` (run record "Release 1.1"). Its RTL predates the
+arbitration and walk-limit changes, its SDCs derate the SRAM delays only,
+and it closed at +6.4 ps of setup at SS. Release 1.0 is commit `fb60dc6`,
+built by six ECO stages after the route (run records "Closing ECO" and
+"Release 1.1", section 1). Each stays buildable from its commit.
 
 ## Targets and results
 
-The targets are the specification's, and every figure is run 40's.
+The targets are the specification's, and every figure is run 41's.
 Function figures come from the sign-off groups design, bench, coverage and
 mutants. The runs are listed in the runs table (MRE runs, section 1).
 
@@ -91,7 +85,7 @@ mutants. The runs are listed in the runs table (MRE runs, section 1).
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed | sign-off |
 | Static IR drop per rail | at most 3% | 2.0% (14.0 mV), fed at the M9 pins; an estimate, since the SRAM power is estimated | sign-off |
 | DRC and LVS | no class of error beyond a stock block's | DRC, LVS and the routing check pass (0 router violations) | sign-off |
-| Manufacturability rules report | no exception | none: 0 clock-trunk shapes below M6 beyond pin access on 333 trunk nets, 0 cells without padding of 12,096, 0 shapes on 1,464 reserved tracks (`runs/rules_report_run40.txt`) | `make rules-report` |
+| Manufacturability rules report | no exception | none: 0 clock-trunk shapes below M6 beyond pin access on 333 trunk nets, 0 cells without padding of 12,096, 0 shapes on 1,464 reserved tracks (`runs/rules_report_run41.txt`) | `make rules-report` |
 | Global route | no overflow | 0 | route-stage log |
 | Power at the workload | (reported) | 103.0 mW at TT (an estimate: the SRAM power is estimated) | sign-off |
 
@@ -115,9 +109,8 @@ the constraints of both modes, scan insertion, the flow from synthesis to
 GDS with the clock rules met in the clock-tree and route stages, a timing
 ECO and a router-rule ECO after the route, the hand-off views and their
 check, the rules report with no exception, and the own checks, each with a
-self-test that shows it failing on a broken input. Run 40 is signed off:
-SIGNOFF PASS with `--release` at `d10f21e` and from `make signoff` at
-`bfbf8f6`.
+self-test that shows it failing on a broken input. Run 41 is signed off
+by `make signoff` from an empty build folder at `ccf2236`.
 CI (`make ci`) holds the front end and the flow through global placement.
 
 Open, in `signoff/pending`: two mutant survivors that no bench check from
@@ -127,14 +120,13 @@ cycle (specification, section 17).
 
 Weaknesses:
 
-* Run 39's tree database was written by its first attempt and kept, and
-  run 40 went on from run 39's build folder; no single `make signoff` ran
-  from an empty folder to SIGNOFF PASS at one commit.
 * The route stage and both ECO routes ended with 0 violations counted by
   the router while the route stage's database held 5. The router-rule ECO
-  mends the places that sign-off's routing check lists, so a new layout
-  needs its list written again from that check (`flow/eco_drc_list.py`),
-  and the stage fails while a listed net has no marker. Its whole-block
+  mends the places that sign-off's routing check lists. The list serves
+  because the flow rebuilds the same route at the same thread counts (run
+  41). A layout built with any input or thread count changed needs the list
+  written again from that check (`flow/eco_drc_list.py`), and the stage
+  fails while a listed net has no marker. Its whole-block
   check on 4 um cells still lists 32 markers on single nets or pairs, each
   within 40 nm of a cell edge; sign-off's routing check passes them, and
   they were not examined one by one.
@@ -148,13 +140,10 @@ Weaknesses:
   3's pin read 65.1 ps extracted against 55 ps on the estimate; the ECO
   now moves such a pin's driver beside it (run record "Release 1.1",
   section 3).
-* The stages of run 39 took 16,687 s (4 h 38 min) to the end of the timing
-  ECO, and run 40's flavour swaps, router-rule ECO and finish 1,820 s more
-  (160, 1,586 and 74 s); the sign-off run takes about 35 minutes, against
-  the three hours aimed at for the whole. The tree stage's setup repair
-  (5,014 s for the stage, the timer's searches after each move) and the
-  route stage (6,539 s) take most of it. The global route's hold repair to 10 ps cut that stage from 4,833
-  to 1,741 s.
+* Run 41's stages took 17,682 s (4 h 55 min) from an empty build folder,
+  and its first `make signoff` invocation 5 h 04 min with the own checks,
+  against the three hours aimed at. The tree stage's setup repair (5,395 s)
+  and the route stage (5,659 s) take most of it.
 * The list-bank delay cells are chosen on placement estimates. Run 39's
   extracted spread is 12.0 ps at SS, against 7.3 ps on the estimates.
 * Driver copies that load their original's parent net have no fix of
